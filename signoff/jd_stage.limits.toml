@@ -1,0 +1,30 @@
+kind = "block"
+kit = "ihp-sg13g2"
+# planned size 24,000 cells at four lanes; the ceiling is twice that
+cells = 48000
+
+[limits]
+# 2% per rail at 1.25 times full load is 1.6% at the workload's power: 0.6% here, 1.0% in jd_top
+ir_drop_pct = 0.6
+
+[routing]
+top_layer = "TopMetal1"
+top_supply_layer = "TopMetal1"
+
+[[timing.clock]]
+name = "clk"
+modes = ["func4", "func2"]
+period_ns = 8.0
+uncertainty_ns = [0.05, 0.25]
+
+[[timing.clock]]
+name = "ring_clk"
+modes = ["func4", "func2"]
+period_ns = 50.0
+uncertainty_ns = [0.05, 0.25]
+
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 0.25]
