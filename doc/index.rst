@@ -1,0 +1,12 @@
+Rybnik-JD joint detector
+========================
+
+.. toctree::
+   :maxdepth: 2
+
+   specification
+   interface
+   implementation
+   constraints
+   integration
+   design_review
