@@ -1,0 +1,124 @@
+module jd_top_ring_bypass (
+  input  logic       ring_clk,
+  input  logic       ring_rst_n,
+
+  input  logic       join_request,
+  input  logic       core_ready,
+  output logic       joined,
+  output logic       ring_release,
+
+  input  logic       stage2_valid,
+  input  logic [7:0] stage2_data,
+  input  logic       stage4_valid,
+  input  logic [7:0] stage4_data,
+  output logic       stage3_valid,
+
+  output logic       ring_out_valid,
+  output logic [7:0] ring_out_data
+);
+
+  typedef enum logic [1:0] {
+    BYPASSED,
+    RELEASING,
+    JOINED,
+    DETACHING
+  } state_t;
+
+  state_t     state;
+  logic       request;
+  logic       core_up;
+  logic [1:0] beat;
+  logic [3:0] idle_history;
+  logic       gap;
+  logic [1:0] wait_count;
+
+  jd_sync u_request_sync (
+    .clk      (ring_clk),
+    .rst_n    (ring_rst_n),
+    .data_in  (join_request),
+    .data_out (request)
+  );
+
+  jd_sync u_core_ready_sync (
+    .clk      (ring_clk),
+    .rst_n    (ring_rst_n),
+    .data_in  (core_ready),
+    .data_out (core_up)
+  );
+
+  // gap: no beat now or in the four cycles before, at a frame boundary
+  always_ff @(posedge ring_clk or negedge ring_rst_n) begin
+    if (!ring_rst_n) begin
+      beat <= '0;
+      idle_history <= '0;
+    end else begin
+      idle_history <= {idle_history[2:0], stage2_valid};
+      if (stage2_valid) begin
+        beat <= (beat == 2'd2) ? 2'd0 : beat + 2'd1;
+      end
+    end
+  end
+
+  assign gap = !stage2_valid && (beat == 2'd0) && (idle_history == 4'd0);
+
+  // The release rises before the join and falls after it, so it also reports
+  // whether stages 3 and 4 are still on the ring. A core in reset leaves the
+  // bypass where it is.
+  always_ff @(posedge ring_clk or negedge ring_rst_n) begin
+    if (!ring_rst_n) begin
+      state <= BYPASSED;
+      joined <= 1'b0;
+      ring_release <= 1'b0;
+      wait_count <= '0;
+    end else begin
+      case (state)
+        BYPASSED: begin
+          if (core_up && request) begin
+            ring_release <= 1'b1;
+            wait_count <= '0;
+            state <= RELEASING;
+          end
+        end
+        RELEASING: begin
+          if (core_up && !request) begin
+            ring_release <= 1'b0;
+            state <= BYPASSED;
+          end else if (wait_count != 2'd3) begin
+            wait_count <= wait_count + 2'd1;
+          end else if (gap) begin
+            joined <= 1'b1;
+            state <= JOINED;
+          end
+        end
+        JOINED: begin
+          if (core_up && !request && gap) begin
+            joined <= 1'b0;
+            state <= DETACHING;
+          end
+        end
+        DETACHING: begin
+          ring_release <= 1'b0;
+          state <= BYPASSED;
+        end
+        default: begin
+          state <= BYPASSED;
+        end
+      endcase
+    end
+  end
+
+  assign stage3_valid = stage2_valid && joined;
+
+  always_ff @(posedge ring_clk or negedge ring_rst_n) begin
+    if (!ring_rst_n) begin
+      ring_out_valid <= 1'b0;
+    end else begin
+      ring_out_valid <= joined ? stage4_valid : stage2_valid;
+    end
+  end
+
+  always_ff @(posedge ring_clk) begin
+    ring_out_data <= joined ? stage4_data : stage2_data;
+  end
+
+endmodule
