@@ -1,0 +1,26 @@
+set core_period 8.0
+set ring_period 50.0
+set sample_delay 3.2
+set estimate_delay 3.6
+set output_delay 4.0
+set ring_delay 20.0
+
+# test controls
+# the flow sets scan_controls_free so that the shift paths get hold repair too
+set test_controls_free [expr {[info exists ::scan_controls_free] && $::scan_controls_free}]
+if {!$test_controls_free} {
+  # scan_mode is low in functional use
+  set_case_analysis 0 [get_ports scan_mode]
+  # no shift in functional use
+  set_case_analysis 0 [get_ports scan_en]
+}
+
+source [file join [file dirname [info script]] jd_top.sdc]
+
+if {$test_controls_free} {
+  set_input_delay {*}$core_clock 0.0 [get_ports {scan_en scan_mode}]
+  # scan_en and scan_mode change only between tests, so a bound is enough
+  set_max_delay -ignore_clock_latency 8.0 -from [get_ports {scan_en scan_mode}]
+  # for the same reason they need no hold check
+  set_false_path -hold -from [get_ports {scan_en scan_mode}]
+}

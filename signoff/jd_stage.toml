@@ -1,0 +1,112 @@
+include = "signoff/jd_stage.limits.toml"
+design = "designs/jd_stage.json"
+
+# one set of constraints serves both functional modes
+[[mode]]
+name = "func4"
+sdc = ["constraints/jd_stage_func.sdc"]
+
+[[mode]]
+name = "func2"
+sdc = ["constraints/jd_stage_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/jd_stage_shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[files]
+synth = "build/jd_stage/synth/jd_stage.v"
+def = "build/jd_stage/final/jd_stage.def"
+gds = "build/jd_stage/final/jd_stage.gds"
+
+# port budgets, derived from the top's floorplan in the constraints chapter
+[[timing.port]]
+name = "*"
+modes = ["func4", "func2"]
+input_ns = [0.0, 5.75]
+output_ns = [0.0, 5.75]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+[[timing.port]]
+name = "tap_*"
+modes = ["func4", "func2"]
+output_ns = [0.0, 5.75]
+load_ff = 50
+
+[[timing.port]]
+name = "ring_in_*"
+modes = ["func4", "func2"]
+input_ns = [0.0, 37.25]
+driver = "sg13g2_buf_2"
+
+[[timing.port]]
+name = "ring_out_*"
+modes = ["func4", "func2"]
+output_ns = [0.0, 37.25]
+load_ff = 50
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 29.75]
+output_ns = [0.0, 29.75]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+[[timing.port]]
+name = "tap_*"
+modes = ["shift"]
+load_ff = 50
+
+[[timing.port]]
+name = "ring_out_*"
+modes = ["shift"]
+load_ff = 50
+
+# resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func4", "func2"]
+reason = "asserted asynchronously, released through jd_reset_sync in each clock domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+modes = ["shift"]
+reason = "scan_mode passes the resets around jd_reset_sync, and the tester holds them inactive while it shifts"
+
+[[crossing]]
+scheme = "static"
+from = ["stage_id"]
+reason = "tied to the stage number in the top"
+
+# status copy from the core to the ring node
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.snapshot_request"]
+reason = "request of the status copy, into u_status.u_request_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_status.snapshot_acknowledge"]
+reason = "acknowledge of the status copy, into u_ring.u_acknowledge_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_status.snapshot"]
+reason = "held from the acknowledge until the request drops, and loaded behind u_ring.u_acknowledge_sync"
+
+# scan flops and chains are inserted by the layout flow
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps every flop for a scan flop and stitches the chains after placement, and scan_out is tied low in the RTL"

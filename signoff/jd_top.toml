@@ -1,0 +1,124 @@
+include = "signoff/jd_top.limits.toml"
+design = "design.json"
+
+[[mode]]
+name = "func4"
+sdc = ["constraints/jd_top_func4.sdc"]
+
+[[mode]]
+name = "func2"
+sdc = ["constraints/jd_top_func2.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/jd_top_shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+# the partition's views and layout come from its own run of the flow
+[[macro]]
+name = "jd_stage"
+lef = "build/jd_stage/views/jd_stage.lef"
+gds = "build/jd_stage/final/jd_stage.gds"
+lib = { slow = "build/jd_stage/views/jd_stage_slow.lib", typical = "build/jd_stage/views/jd_stage_typ.lib", fast = "build/jd_stage/views/jd_stage_fast.lib" }
+
+[files]
+synth = "build/jd_top/synth/jd_top.v"
+def = "build/jd_top/final/jd_top.def"
+gds = "build/jd_top/final/jd_top.gds"
+
+# resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func4", "func2"]
+reason = "asserted asynchronously, released through jd_reset_sync in each clock domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+modes = ["shift"]
+reason = "scan_mode passes the resets around jd_reset_sync, and the tester holds them inactive while it shifts"
+
+# settings snapshot from the ring node to the core
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_snapshot.request"]
+reason = "request of the settings snapshot, into u_ring_node.u_snapshot_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.snapshot_acknowledge"]
+reason = "acknowledge of the settings snapshot, into u_snapshot.u_ack_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.snapshot_hold"]
+reason = "held from the acknowledge until the request drops, and loaded through u_snapshot.u_copy_gate behind u_snapshot.u_ack_sync"
+
+# status copy from the core to the ring node
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_status.request"]
+reason = "request of the status copy, into u_ring_node.u_status_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.status_acknowledge"]
+reason = "acknowledge of the status copy, into u_status.u_ack_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_status.hold"]
+reason = "changes only between handshakes, and is loaded behind u_ring_node.u_status_sync"
+
+# ring bypass
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_power_seq.join_request", "u_power_seq.core_ready"]
+reason = "levels of the power sequencer, into u_ring_bypass.u_request_sync and u_ring_bypass.u_core_ready_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_bypass.joined", "u_ring_bypass.ring_release"]
+reason = "state of the ring bypass, into u_power_seq.u_joined_sync and u_power_seq.u_attached_sync"
+
+# scan flops and chains are inserted by the layout flow
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps every flop for a scan flop and stitches the chains after placement, and scan_out is tied low in the RTL"
+
+# TopMetal2 taps by the floorplan's tap rule, each on the strap of its net nearest to the rule's point, for a die of
+# 3,674.88 x 2,823.66 um, so they move with the floorplan
+[power]
+sources.VDD = [
+  ["TopMetal2", 918.72, 285.84],
+  ["TopMetal2", 2756.16, 285.84],
+  ["TopMetal2", 463.20, 1117.84],
+  ["TopMetal2", 1369.44, 1117.84],
+  ["TopMetal2", 463.20, 2269.84],
+  ["TopMetal2", 1369.44, 2269.84],
+]
+sources.VSS = [
+  ["TopMetal2", 918.72, 317.84],
+  ["TopMetal2", 2756.16, 317.84],
+  ["TopMetal2", 916.32, 1149.84],
+  ["TopMetal2", 916.32, 2301.84],
+  ["TopMetal2", 2758.56, 2301.84],
+  ["TopMetal2", 2758.56, 1149.84],
+]
+sources.VDD_SW = [
+  ["TopMetal2", 2305.44, 2269.84],
+  ["TopMetal2", 3211.68, 2269.84],
+  ["TopMetal2", 2305.44, 1117.84],
+  ["TopMetal2", 3211.68, 1117.84],
+]
