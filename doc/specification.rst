@@ -268,6 +268,22 @@ matched filter of window p-1 reads chips 16p to 16p+14 at offset pairs 8 to
 testbench asserts that no read of a residual address is issued while a write
 to it is in flight.
 
+Stage internals
+~~~~~~~~~~~~~~~
+
+Offset 31 carries a zero response, so chip 16p+31 gets no update in pass p
+and counts as zero in the matched filter. The soft decisions of the next
+window are formed during the current pass, one code every two cycles, and a
+pass starts back to back with the one before when its data are there, else
+after the nine-cycle pipeline of the previous pass has drained. The chips of
+pass p leave after the write-back of pair 7 (p up to 20) or pair 15
+(p = 21). Responses are forwarded once all 272 kind-1 words are in. The
+residual bank's port serves, in falling priority, the pass engine, the
+statistic write queue, the soft-decision reads, the link output and the link
+input. The response SRAMs serve the pass engine, then link writes, then
+forwarding reads. The tapping stage sends zI and zQ of each statistic as it
+moves to the next stage, so its statistics leave every second cycle.
+
 Memories
 --------
 
@@ -283,8 +299,12 @@ top output                   RM_IHPSG13_1P_256x64_c2_bm_bist      2     176 word
 ============================ ==================================== ===== =====================================
 
 A residual bank serves one field parity. Row i holds chip i as a residual
-word, and rows 384 to 511 hold the received statistics of eight windows,
-window n of code k at row 384 + 16 (n mod 8) + k. A response SRAM holds the
+word, rows 368 to 383 hold the field's gain words (code k at row 368 + k), and
+rows 384 to 511 hold the statistics of eight windows, window n of code k at
+row 384 + 16 (n mod 8) + k. A statistic row first holds the received
+statistic and decision of the stage before, and at the end of pass n+1 the
+stage's own, which the link output then reads. The link input writes window
+w only once the output has sent window w-8 of the same field. A response SRAM holds the
 even (u_resp0) or odd (u_resp1) codes. Rows 0 to 127 serve even fields and
 128 to 255 odd fields, and code k's pair q is at row 128 parity + 16 (k div 2)
 + q. Because the code loop alternates between the two SRAMs, each is free
