@@ -1,0 +1,147 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+.DEFAULT_GOAL := all
+
+BUILD := build
+STAGE := jd_stage
+TOP := jd_top
+LEVELS := $(STAGE) $(TOP)
+
+# kit
+KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SRAM_MASTERS := \
+  RM_IHPSG13_1P_512x64_c2_bm_bist \
+  RM_IHPSG13_1P_256x64_c2_bm_bist \
+  RM_IHPSG13_1P_256x32_c2_bm_bist
+SLOW_CELLS := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+SLOW_SRAMS := $(foreach master,$(SRAM_MASTERS),$(KIT)/sg13g2_sram/lib/$(master)_slow_1p08V_125C.lib)
+TECH_LEF := $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef
+CELL_LEF := $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+SRAM_LEFS := $(foreach master,$(SRAM_MASTERS),$(KIT)/sg13g2_sram/lef/$(master).lef)
+
+# rtl, packages first, and the top's own modules left out of the partition
+RTL := $(sort $(wildcard rtl/*_pkg.sv)) $(sort $(filter-out %_pkg.sv,$(wildcard rtl/*.sv)))
+RTL_$(STAGE) := $(filter-out rtl/$(TOP)%,$(RTL))
+RTL_$(TOP) := $(RTL)
+
+# constraints
+SYNTH_SDC_$(STAGE) := constraints/jd_stage_func.sdc
+SYNTH_SDC_$(TOP) := constraints/jd_top_func4.sdc
+LAYOUT_SDC_$(STAGE) := $(SYNTH_SDC_$(STAGE))
+LAYOUT_SDC_$(TOP) := $(SYNTH_SDC_$(TOP))
+
+# synthesis inputs
+# The top is synthesized against a timing stub of the partition that the
+# partition's own synthesis writes, so it never waits for the partition layout.
+STAGE_STUB_LIB := $(BUILD)/$(STAGE)/synth/$(STAGE)_stub.lib
+SYNTH_LEFS := $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS)
+SYNTH_LIBS_$(STAGE) := $(SLOW_CELLS) $(SLOW_SRAMS)
+SYNTH_LIBS_$(TOP) := $(SLOW_CELLS) $(SLOW_SRAMS) $(STAGE_STUB_LIB)
+BLACKBOXES_$(STAGE) :=
+BLACKBOXES_$(TOP) := $(STAGE)
+
+include tools/flow.mk
+-include tools/sim.mk
+include flow/layout.mk
+
+# synthesis
+# A file that a step writes beside its main result depends on that result
+# alone, because make -n does not follow grouped targets.
+$(BUILD)/$(STAGE)/synth/$(STAGE).v: $(RTL_$(STAGE)) $(SYNTH_SDC_$(STAGE)) tools/synth.tcl
+	$(call synthesize,$(STAGE))
+$(STAGE_STUB_LIB): $(BUILD)/$(STAGE)/synth/$(STAGE).v ;
+
+$(BUILD)/$(TOP)/synth/$(TOP).v: $(RTL_$(TOP)) $(SYNTH_SDC_$(TOP)) $(STAGE_STUB_LIB) tools/synth.tcl
+	$(call synthesize,$(TOP))
+
+# layout steps: level, checkpoint, input below the level's folder, script, more targets, more inputs
+# A level's own script (flow/jd_top_floorplan.tcl) wins over the shared one.
+layout_script = $(firstword $(wildcard flow/$(1)_$(2).tcl) flow/$(2).tcl)
+define step
+$(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(3) $(call layout_script,$(1),$(4)) $(LAYOUT_SDC_$(1)) $(6)
+	$$(call run_layout,$(1),$(call layout_script,$(1),$(4)),$(2))
+$(if $(5),$(5): $(BUILD)/$(1)/$(2).odb ;)
+endef
+
+# the scan scripts run inside the grid and placement steps
+export SCAN_REPLACE := flow/scan_insert.tcl
+export SCAN_STITCH := flow/scan_stitch.tcl
+
+CORNERS := slow typ fast
+views = $(BUILD)/$(1)/views/$(1).lef $(foreach corner,$(CORNERS),$(BUILD)/$(1)/views/$(1)_$(corner).lib)
+final = $(addprefix $(BUILD)/$(1)/final/$(1),.def .gds .v)
+
+define layout_rules
+$(eval $(call step,$(1),1_floorplan,synth/$(1).v,floorplan,,$(2)))
+$(eval $(call step,$(1),2_pdn,1_floorplan.odb,pdn,,$(SCAN_REPLACE)))
+$(eval $(call step,$(1),3_place,2_pdn.odb,place,,$(SCAN_STITCH)))
+$(eval $(call step,$(1),4_cts,3_place.odb,cts))
+$(eval $(call step,$(1),5_route,4_cts.odb,route))
+$(eval $(call step,$(1),6_final,5_route.odb,final,$(call final,$(1))))
+endef
+$(call layout_rules,$(STAGE))
+$(call layout_rules,$(TOP),$(call views,$(STAGE)))
+
+# views, each timing view from a session with its corner alone
+define view_rules
+$(BUILD)/$(1)/views/$(1).lef: $(BUILD)/$(1)/6_final.odb $(call layout_script,$(1),abstract)
+	$$(call run_layout,$(1),$(call layout_script,$(1),abstract),abstract,ABSTRACT_SOURCE=$$<)
+$(BUILD)/$(1)/views/$(1)_%.lib: $(BUILD)/$(1)/6_final.odb $(call layout_script,$(1),timing_model)
+	$$(call run_layout,$(1),$(call layout_script,$(1),timing_model),timing_model_$$*,ABSTRACT_SOURCE=$$< CORNER=$$*)
+endef
+$(foreach level,$(LEVELS),$(eval $(call view_rules,$(level))))
+
+# targets by level and stage
+define stage_targets
+.PHONY: synth-$(2) floorplan-$(2) pdn-$(2) place-$(2) cts-$(2) route-$(2) final-$(2) views-$(2)
+synth-$(2): $(BUILD)/$(1)/synth/$(1).v
+floorplan-$(2): $(BUILD)/$(1)/1_floorplan.odb
+pdn-$(2): $(BUILD)/$(1)/2_pdn.odb
+place-$(2): $(BUILD)/$(1)/3_place.odb
+cts-$(2): $(BUILD)/$(1)/4_cts.odb
+route-$(2): $(BUILD)/$(1)/5_route.odb
+final-$(2): $(call final,$(1))
+views-$(2): $(call views,$(1))
+endef
+$(eval $(call stage_targets,$(STAGE),stage))
+$(eval $(call stage_targets,$(TOP),top))
+
+.PHONY: all synth
+all: views-stage final-top views-top
+synth: synth-stage synth-top
+
+# checks
+.PHONY: equivalence-stage equivalence-top equivalence-final-stage signoff signoff-stage signoff-top
+equivalence-stage: $(BUILD)/$(STAGE)/synth/$(STAGE).v
+	$(call prove_equal,$(STAGE),$<,synth)
+equivalence-top: $(BUILD)/$(TOP)/synth/$(TOP).v
+	$(call prove_equal,$(TOP),$<,synth)
+equivalence-final-stage: $(BUILD)/$(STAGE)/final/$(STAGE).v
+	$(call prove_equal,$(STAGE),$<,layout)
+
+signoff: signoff-stage signoff-top
+signoff-stage: final-stage views-stage
+	signoff run signoff/$(STAGE).toml
+signoff-top: final-top signoff-stage
+	signoff run signoff/$(TOP).toml
+
+# simulation, recipes from tools/sim.mk
+.PHONY: bench gatesim shift xsim
+bench:
+	$(BENCH_RECIPE)
+gatesim:
+	$(GATESIM_RECIPE)
+shift:
+	$(SHIFT_RECIPE)
+xsim:
+	$(XSIM_RECIPE)
+BENCH_RECIPE ?= @echo "bench: tools/sim.mk gives no recipe" >&2; false
+GATESIM_RECIPE ?= @echo "gatesim: tools/sim.mk gives no recipe" >&2; false
+SHIFT_RECIPE ?= @echo "shift: tools/sim.mk gives no recipe" >&2; false
+XSIM_RECIPE ?= @echo "xsim: tools/sim.mk gives no recipe" >&2; false
+
+.PHONY: clean
+clean:
+	rm -rf $(addprefix $(BUILD)/,$(LEVELS))

@@ -1,0 +1,318 @@
+# Sourced by the placement step after global placement, so the chains follow
+# the cells' first locations and detailed placement legalizes any new buffer.
+
+# the clock port that drives a pin, through buffers, inverters and clock gates
+proc scan_clock_port {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver [$candidate getInst]
+        break
+      }
+    }
+    if {$driver eq ""} {
+      break
+    }
+    set input [$driver findITerm CLK]
+    if {$input eq "NULL"} {
+      set input ""
+      foreach candidate [$driver getITerms] {
+        if {[$candidate isInputSignal]} {
+          set input $candidate
+          break
+        }
+      }
+    }
+    if {$input eq ""} {
+      break
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+
+# the net on a pin, made if the pin has none
+proc scan_net_of {block iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block "scan_q_[[$iterm getInst] getId]"]
+    $iterm connect $net
+  }
+  return $net
+}
+
+proc scan_center {box} {
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc stitch_scan_chains {} {
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  set scan_enable [[$block findBTerm scan_en] getNet]
+  set chain_clocks {clk {0 1 2} ring_clk {3}}
+
+  # scan flops by clock
+  set flops {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master findMTerm SCD] eq "NULL" || [$master findMTerm SCE] eq "NULL"} {
+      continue
+    }
+    set clock [scan_clock_port [$inst findITerm CLK]]
+    if {![dict exists $chain_clocks $clock]} {
+      error "scan: [$inst getName] is clocked from '$clock', which has no chain"
+    }
+    dict lappend flops $clock $inst
+  }
+
+  # The flops of one clock are ordered along a serpentine of bands that starts
+  # at the corner nearest the scan inputs, then cut into that clock's chains.
+  set chains {}
+  set chain_clock {}
+  dict for {clock indices} $chain_clocks {
+    foreach index $indices {
+      dict set chains $index {}
+      dict set chain_clock $index $clock
+    }
+  }
+  dict for {clock members} $flops {
+    set xs {}
+    set ys {}
+    foreach inst $members {
+      lassign [scan_center [$inst getBBox]] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    set x_low [tcl::mathfunc::min {*}$xs]
+    set x_high [tcl::mathfunc::max {*}$xs]
+    set y_low [tcl::mathfunc::min {*}$ys]
+    set y_high [tcl::mathfunc::max {*}$ys]
+    set width [expr {max(1, $x_high - $x_low)}]
+    set height [expr {max(1, $y_high - $y_low)}]
+    set bands_run_across [expr {$width >= $height}]
+    set across [expr {$bands_run_across ? $height : $width}]
+    set band_pitch [expr {sqrt(2.0 * $width * $height / [llength $members])}]
+    set bands [expr {max(1, int(round($across / $band_pitch)))}]
+
+    set first_chain [lindex [dict get $chain_clocks $clock] 0]
+    lassign [scan_center [[$block findBTerm "scan_in\[$first_chain\]"] getBBox]] pin_x pin_y
+    set flip_band [expr {$bands_run_across ? $pin_y > ($y_low + $y_high) / 2 : $pin_x > ($x_low + $x_high) / 2}]
+    set flip_run [expr {$bands_run_across ? $pin_x > ($x_low + $x_high) / 2 : $pin_y > ($y_low + $y_high) / 2}]
+
+    set keyed {}
+    foreach inst $members x $xs y $ys {
+      if {$bands_run_across} {
+        set band [expr {min($bands - 1, int(($y - $y_low) * $bands / $height))}]
+        set run $x
+      } else {
+        set band [expr {min($bands - 1, int(($x - $x_low) * $bands / $width))}]
+        set run $y
+      }
+      if {$flip_band} {
+        set band [expr {$bands - 1 - $band}]
+      }
+      if {($band % 2 == 1) != $flip_run} {
+        set run [expr {-$run}]
+      }
+      lappend keyed [list $band $run $inst]
+    }
+    set ordered [lmap entry [lsort -integer -index 0 [lsort -real -index 1 $keyed]] {lindex $entry 2}]
+
+    set indices [dict get $chain_clocks $clock]
+    set count [llength $indices]
+    set start 0
+    foreach index $indices {
+      set length [expr {([llength $ordered] + $count - 1 - [lsearch $indices $index]) / $count}]
+      dict set chains $index [lrange $ordered $start [expr {$start + $length - 1}]]
+      incr start $length
+    }
+  }
+
+  # A chain must not end on a synchronizer's first stage, whose output would
+  # then reach the port or the next partition beside the second stage.
+  dict for {index members} $chains {
+    if {![llength $members]} {
+      puts "scan: warning, chain $index has no flops and joins its input to its output"
+      continue
+    }
+    set last [expr {[llength $members] - 1}]
+    for {set position $last} {$position >= 0} {incr position -1} {
+      if {![regexp {(^|\.)first_stage(\$|$)} [[lindex $members $position] getName]]} {
+        break
+      }
+    }
+    if {$position < 0} {
+      error "scan: chain $index holds only synchronizer first stages"
+    }
+    if {$position != $last} {
+      set moved [lindex $members $position]
+      set members [lreplace $members $position $position]
+      lappend members $moved
+      dict set chains $index $members
+    }
+  }
+
+  # stitch
+  set tie_nets {}
+  set tie_cells {}
+  set report [open $::env(RESULTS)/reports/scan_chains.rpt w]
+  puts $report [format "%-6s %-9s %6s %10s  %s" chain clock flops wire_um "first, last"]
+  set units [$block getDbUnitsPerMicron]
+  dict for {index members} [lsort -stride 2 -integer -index 0 $chains] {
+    set head [[$block findBTerm "scan_in\[$index\]"] getNet]
+    set previous_net $head
+    lassign [scan_center [[$block findBTerm "scan_in\[$index\]"] getBBox]] last_x last_y
+    set wire 0
+    foreach inst $members {
+      set scan_data [$inst findITerm SCD]
+      if {[$scan_data getNet] ne "NULL"} {
+        $scan_data disconnect
+      }
+      $scan_data connect $previous_net
+      set scan_enable_pin [$inst findITerm SCE]
+      if {[$scan_enable_pin getNet] ne $scan_enable} {
+        if {[$scan_enable_pin getNet] ne "NULL"} {
+          $scan_enable_pin disconnect
+        }
+        $scan_enable_pin connect $scan_enable
+      }
+      set previous_net [scan_net_of $block [$inst findITerm Q]]
+      lassign [scan_center [$inst getBBox]] x y
+      incr wire [expr {abs($x - $last_x) + abs($y - $last_y)}]
+      set last_x $x
+      set last_y $y
+    }
+
+    # the chain's end: the next partition's input, else the level's output
+    set partition_pins {}
+    foreach iterm [$head getITerms] {
+      if {[[[$iterm getInst] getMaster] isBlock] && [[$iterm getMTerm] getName] eq "scan_in\[$index\]"} {
+        lappend partition_pins $iterm
+      }
+    }
+    if {[llength $partition_pins]} {
+      foreach iterm $partition_pins {
+        $iterm disconnect
+        $iterm connect $previous_net
+        lassign [scan_center [[$iterm getInst] getBBox]] x y
+      }
+    } else {
+      set output [$block findBTerm "scan_out\[$index\]"]
+      set output_net [$output getNet]
+      set driver ""
+      foreach iterm [$output_net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver $iterm
+        }
+      }
+      if {$driver eq ""} {
+        error "scan: scan_out\[$index\] has no driver to take over"
+      }
+      set driver_inst [$driver getInst]
+      set driver_master [[$driver_inst getMaster] getName]
+      if {[string match sg13g2_buf_* $driver_master]} {
+        set buffer_input [$driver_inst findITerm A]
+        set tied 0
+        foreach iterm [[$buffer_input getNet] getITerms] {
+          if {[$iterm isOutputSignal] && [string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} {
+            set tied 1
+          }
+        }
+        if {!$tied} {
+          error "scan: the buffer on scan_out\[$index\] is not fed by a tie"
+        }
+        lappend tie_nets [$buffer_input getNet]
+        $buffer_input disconnect
+        $buffer_input connect $previous_net
+      } elseif {[string match sg13g2_tie* $driver_master]} {
+        $driver disconnect
+        lappend tie_cells $driver_inst
+        set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_2] "scan_out_buffer_$index"]
+        $buffer setLocation {*}[[lindex $members end] getLocation]
+        $buffer setPlacementStatus PLACED
+        [$buffer findITerm A] connect $previous_net
+        [$buffer findITerm X] connect $output_net
+      } else {
+        error "scan: scan_out\[$index\] is driven by $driver_master, not by a tie"
+      }
+      lassign [scan_center [$output getBBox]] x y
+    }
+    incr wire [expr {abs($x - $last_x) + abs($y - $last_y)}]
+
+    # walk the chain as wired
+    set net $head
+    set walked {}
+    while {[llength $walked] <= [llength $members]} {
+      set next ""
+      foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getName] eq "SCD"} {
+          set next [$iterm getInst]
+        }
+      }
+      if {$next eq ""} {
+        break
+      }
+      lappend walked $next
+      set net [[$next findITerm Q] getNet]
+    }
+    if {$walked ne $members} {
+      error "scan: chain $index walks [llength $walked] flops, not the [llength $members] stitched"
+    }
+
+    set ends [lmap inst [lrange $members 0 0] {$inst getName}]
+    if {[llength $members] > 1} {
+      lappend ends [[lindex $members end] getName]
+    }
+    puts $report [format "%-6d %-9s %6d %10.0f  %s" $index [dict get $chain_clock $index] \
+      [llength $members] [expr {double($wire) / $units}] [join $ends ", "]]
+  }
+  close $report
+
+  # ties that no longer drive anything
+  foreach net [lsort -unique $tie_nets] {
+    set loads 0
+    set drivers {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lappend drivers [$iterm getInst]
+      } else {
+        incr loads
+      }
+    }
+    if {$loads == 0 && [llength [$net getBTerms]] == 0} {
+      odb::dbNet_destroy $net
+      lappend tie_cells {*}$drivers
+    }
+  }
+  foreach cell [lsort -unique $tie_cells] {
+    set connected 0
+    foreach iterm [$cell getITerms] {
+      if {[$iterm getNet] ne "NULL" && [[$iterm getMTerm] getSigType] eq "SIGNAL"} {
+        set connected 1
+      }
+    }
+    if {!$connected} {
+      odb::dbInst_destroy $cell
+    }
+  }
+
+  # chain order, for the shift simulation
+  set order [open $::env(RESULTS)/reports/scan_chains.tsv w]
+  dict for {index members} [lsort -stride 2 -integer -index 0 $chains] {
+    set position 0
+    foreach inst $members {
+      puts $order "$index\t$position\t[$inst getName]"
+      incr position
+    }
+  }
+  close $order
+}
+
+stitch_scan_chains
