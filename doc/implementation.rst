@@ -1,0 +1,272 @@
+Implementation
+==============
+
+Rybnik-JD is built in two levels. The partition ``jd_stage`` is placed and
+routed once and instanced four times in ``jd_top``, whose own logic and seven
+SRAMs stand in a band along the south edge. The partition routes on Metal1 to
+TopMetal1 and the top on Metal1 to TopMetal2. Every size below is computed by
+the floorplan scripts from the synthesized netlist of each level, so the
+figures follow the RTL. The figures given here come from the netlists of
+36,303 cells (7,827 registers) in the partition and 39,936 cells (9,081
+registers) in the top.
+
+Utilization is the area of the standard cells over the core area that the
+macros and their keep-outs leave free. Plain flops are counted at the size of
+their scan twins, which replace them before the power grid is built.
+
+Partition floorplan
+-------------------
+
+In its R0 frame the partition holds its four SRAMs in a column on the west
+side and its logic on the east side. From south to north the column holds
+``u_bank0``, ``u_bank1``, ``u_resp0`` and ``u_resp1``, all in R0, flush with
+the core's west edge. Every SRAM has its pins on its south edge, and a channel
+of rows below it holds the capture flops at its read data and the flops that
+drive its inputs. Twelve rows (45.36 um) are the least, which give the 140
+signals of one macro 216 horizontal tracks on Metal3 and Metal5 toward the
+logic. The row next to the pins is kept free for pin access, and a keep-out of
+10.08 um separates the east edge of each macro from the logic.
+
+The core is sized from the cell area at 63%. It is then made taller than the
+column, one row at a time, until four partitions with the top's 30 um channels
+and a band of 700 um make a die of 1.3:1. The rows gained are shared out among
+the four pin channels, because cells north of the column could reach the
+channels only around the macros. The band height holds the top's cells, its
+three SRAM stacks and the traffic that passes above them to the hub. At 600 um
+the top's global route overflowed.
+
+============================================ ======================
+figure                                       value
+============================================ ======================
+cell area with scan flops                    769,284 um2
+free core area needed at 63%                 1,221,100 um2
+macro column with twelve-row channels        808.92 um
+pin channel                                  24 rows (90.72 um)
+core                                         1,762.08 x 982.80 um
+die                                          1,782.24 x 1,005.48 um
+core margin                                  10.08 um (x), 11.34 um (y)
+============================================ ======================
+
+The pins stand in four groups. Pins on the north and south edges are on
+Metal4 at a pitch of 0.96 um, and pins on the east edge on Metal3 at 0.84 um.
+
+======= ============================ ===================================================
+edge    place                        pins, in order
+======= ============================ ===================================================
+south   east end, from 20.16 um      up_valid, up_ready, up_kind, up_last, up_data[0] to
+        westward                     [63], ring_in_data[0] to [7], ring_in_valid,
+                                     scan_in[0] to [3]
+north   east end, from 20.16 um      dn_valid, dn_ready, dn_kind, dn_last, dn_data[0] to
+        westward                     [63], ring_out_data[0] to [7], ring_out_valid,
+                                     scan_out[0] to [3]
+east    south end, from 20.16 um     tap_valid, tap_last, tap_data[0] to [15]
+        northward
+east    middle, centred              clk, rst_n, ring_clk, ring_rst_n, scan_en,
+                                     scan_mode, stage_id[0] to [2], from south to north
+======= ============================ ===================================================
+
+Each dn_ pin stands at the same x as its up_ pin. Two partitions in the same
+orientation, one above the other, therefore face each other pin for pin across
+the row channel, and a partition turned by R180 keeps that property.
+
+Top floorplan
+-------------
+
+The die is 1.3:1 with its long side south. The four partitions stand in two
+columns above the band, with plain channels between them.
+
+========== ============ =========== ======== =====================================
+instance   place        orientation rail     logic faces
+========== ============ =========== ======== =====================================
+u_stage1   lower left   R0          VDD      central channel, input to the band
+u_stage2   upper left   R0          VDD      central channel
+u_stage3   upper right  R180        VDD_SW   central channel
+u_stage4   lower right  R180        VDD_SW   central channel, output to the band
+========== ============ =========== ======== =====================================
+
+The central channel is 29.76 um wide (62 sites) and the channel between the
+rows and the north margin are 26.46 um high (7 rows). The central channel holds
+62 Metal2 and 62 Metal4 tracks and 9 TopMetal1 tracks, 133 in all. Stage 2's
+output and stage 3's input both stand on the north edge beside the central
+channel and are joined through the north margin, where the turned pin order
+of stage 3 nests the wires without crossings. The clamp of stage 3's up_ready
+(``u_clamp_stage3_up_ready``) is fixed in the always-on rows at the north end
+of the central channel. The right column, with the row channel between its two
+partitions, is the area of the domain PD_SW and holds no top cells.
+
+The band holds the seven SRAMs in three stacks, each macro in R0 with a
+twelve-row pin channel below it.
+
+============= ============================= =====================================
+stack         macros, from south to north   place
+============= ============================= =====================================
+input         u_input0, u_input1            flush with the west core edge, by the
+                                            smp_ pins
+second        u_estimates, u_resp0, u_resp1 one plain channel (29.76 um) east of
+                                            the input stack, by the est_ pins
+output        u_output0, u_output1          flush with the east core edge, by the
+                                            sym_ pins
+============= ============================= =====================================
+
+The hub spans stage 1's up_ pins and stage 4's dn_ pins at the foot of the
+central channel and holds no SRAM. Where the second stack would reach into the
+hub, the partitions move east and the die widens on the west. The die also
+widens until the band holds the tallest stack and the top's cells at 62% at
+most.
+
+============================================ ======================
+figure                                       value
+============================================ ======================
+top cell area with scan flops                869,012 um2
+die                                          3,614.40 x 2,778.30 um
+aspect                                       1.301
+band height                                  691.74 um
+hub                                          1,706.73 to 1,907.67 um
+utilization at the floorplan                 46.0%
+============================================ ======================
+
+The three streams stand on the south edge, each centred under its stack on
+Metal4 at 0.96 um, in the order given in :doc:`integration`. The clocks,
+resets, ring, power control and scan pins stand on the west edge within the
+band, on Metal3 at 0.84 um, from south to north: clk, rst_n, ring_clk,
+ring_rst_n, ring_in_data[0] to [7], ring_in_valid, ring_out_data[0] to [7],
+ring_out_valid, pwr_off_req, pwr_off_ack, scan_en, scan_mode, scan_in[0] to
+[3] and scan_out[0] to [3].
+
+Clocking
+--------
+
+clk and ring_clk enter the top on the west edge in the band. The clock pins
+of every partition stand in the middle of its edge that faces the central
+channel, so the tree runs along the band to the channel's foot and up the
+channel, and reaches both rows at the same distance from the channel's middle.
+Within each level the tree is built from sg13g2_buf_2 to sg13g2_buf_16 with at
+most eight sinks in a cluster, because the kit's Liberty allows a fanout of 8.
+
+Power grid
+----------
+
+The partition brings VDD and VSS out as TopMetal1 straps, which are its supply
+pins. Metal5 straps cross the SRAMs' supply pins, which run upright on Metal4
+(VDD!, VDDARRAY! and VSS!, joined to VDD, VDD and VSS when the grid is
+built).
+
+========== ========= ============ ========== ==================================
+level      layer     width        pitch      use
+========== ========= ============ ========== ==================================
+jd_stage   Metal1    0.44 um      row        cell rails
+jd_stage   Metal5    2.0 um       33.6 um    over each SRAM, a VDD and VSS pair
+jd_stage   TopMetal1 2.2 um       65.6 um    VDD and VSS pair, supply pins
+jd_top     Metal1    0.44 um      row        cell rails in the band and channels
+jd_top     Metal5    2.0 um       67.2 um    over each SRAM, a VDD and VSS pair
+jd_top     TopMetal1 2.2 um       65.6 um    VDD and VSS pair 6.56 um apart, band and
+                                             channels, not over partitions
+jd_top     TopMetal2 5.0 um       64.0 um    VDD and VSS, VDD_SW and VSS over the
+                                             right column
+========== ========= ============ ========== ==================================
+
+Every pitch is a whole number of the layer's tracks. In the partition and
+over the SRAMs the two nets of a pair stand half a pitch apart. Over the
+band's SRAMs Metal5 is the only free horizontal layer below TopMetal2, so its
+straps stand twice as far apart there. The rows of the top's channels and of
+its north margin reach the band's grid only through TopMetal1, so one of the
+top's TopMetal1 pairs is set in the middle of the central channel and the
+others follow at the pitch. The top's TopMetal2 straps cross the partitions'
+TopMetal1 supply pins, and a via is made wherever the nets agree. No strap
+below TopMetal1 runs in the central channel.
+
+The top takes its power domains from ``upf/jd_top.upf`` (read_upf), with their
+elements and each domain's supply nets. OpenROAD keeps those nets but offers
+no query for them, so the grid script reads them back from OpenROAD's own UPF
+output. The floorplan sets the area of PD_SW to the right column, and that
+area becomes the region of the switched grid.
+
+The grid is fed at sixteen TopMetal2 taps, each on the strap of its net
+nearest to the point given here. Every partition has two taps of its own rail
+at a quarter and three quarters of its width and one VSS tap at its middle,
+40 um above the others. The band has two VDD and two VSS taps at a quarter and
+three quarters of the die's width. The straps over u_stage3 and u_stage4
+(VDD_SW and VSS) are joined to each other and to the rest of VSS only through
+the partitions' own grids, so the top's grid check reports them apart, and
+each partition has taps of its own.
+
+======== ===== ================================================
+net      taps  places
+======== ===== ================================================
+VDD      6     band (2), u_stage1 (2), u_stage2 (2)
+VSS      6     band (2), one over each partition (4)
+VDD_SW   4     u_stage3 (2), u_stage4 (2)
+======== ===== ================================================
+
+The static drop of either level has not been analysed yet.
+
+Flow
+----
+
+One script serves each stage, and each stage reads the checkpoint of the one
+before it and writes its own ``.odb`` and ``.def``.
+
+==================== ======================================= =============================
+checkpoint           scripts                                 work
+==================== ======================================= =============================
+1_floorplan          flow/jd_stage_floorplan.tcl,            die, rows, tracks, macros,
+                     flow/jd_top_floorplan.tcl               keep-outs, pins, domains
+2_pdn                flow/jd_stage_pdn.tcl,                  scan flops, supplies, grid,
+                     flow/jd_top_pdn.tcl                     taps
+3_place              flow/place.tcl                          placement, scan stitching,
+                                                             electrical repair
+4_cts                flow/cts.tcl                            clock tree, electrical,
+                                                             setup and hold repair
+5_route              flow/route.tcl                          global route, repair, antenna
+                                                             repair, fill, detailed route
+6_final              flow/final.tcl, flow/gds.py             extraction, reports, DEF,
+                                                             netlist, SPEF, GDS
+views                flow/abstract.tcl,                      LEF abstract, Liberty of one
+                     flow/timing_model.tcl                   corner per session
+==================== ======================================= =============================
+
+Global placement is timing-driven and routability-driven, but it may not
+buffer or resize, since the scan chains are stitched on its result. The
+constraints are read again once the clock tree stands, so that the port
+budgets count from the registers' mean clock arrival. Hold is repaired with a
+margin of 0.1 ns, which the SRAMs' address and data pins need. Global routing
+keeps 65% of Metal2, 50% of Metal3 and 15% of Metal4 and Metal5 in reserve.
+Electrical repair runs at placement and behind the clock tree, but not on the
+global routes, where it buffered the top's nets over the partitions by the
+tens of thousands. Fill cells contain no decap cells, which break the kit's
+Metal1 rule. The detailed router is called twice, and the second call goes on
+from the first one's wires. In two runs of the top it took the count of
+violations from 52 to 4 and from 10 to 14, and on a clean route it returns at
+once. The routed
+database, its DEF and its netlist are written before extraction, which drops
+the router's patches.
+
+Wires are estimated at 3.17 ohm and 0.159 fF a micron for signals and 3.30 ohm
+and 0.132 fF for clocks. These values come from the extraction of the routed
+partition with the kit's pattern rules, which sign-off uses too. The
+technology LEF's layer values gave 0.6 times the extracted capacitance.
+
+The GDS is the routed DEF, read by KLayout with the kit's layer map, with the
+cells', SRAMs' and partition's own layouts merged in. The abstract of the
+partition keeps each of its shapes (``-bloat_factor 1``), because a merged
+obstruction over TopMetal1 covers its supply pins and the top's straps then
+cannot reach them. Each timing view is written in a session with its corner
+alone, from extracted wires and from constraints without the ports' driving
+cell, which would otherwise be counted into every arc.
+
+Floorplan check
+---------------
+
+``scripts/check_floorplan.tcl`` holds a placed level to its targets and fails
+on any miss. It reads the checkpoint with the layout tool and checks the top
+routing layer, the utilization (at most four points over the target, the area
+that placement repair adds, and for the partition at most five under), that
+every block stands inside a keep-out and no cell inside one, the edge of every
+pin group and its order, the orientation and place of every SRAM and
+partition, the die's aspect, the plain channels (at most 30 um), the hub, and
+that each of the four scan chains runs from its input through flops and
+partitions to its output without ending on a synchronizer's first stage.
+``make check-floorplan-bad`` spoils a placed partition with
+``tests/cases/spoil_floorplan.tcl`` (an SRAM turned to MX, the tap's valid
+moved to the west edge, routing allowed onto TopMetal2) and passes only if the
+check refuses it for each of the three.

@@ -1,0 +1,104 @@
+set level $::env(LEVEL)
+set results $::env(RESULTS)
+set reports $results/reports
+file mkdir $reports
+
+set_thread_count $::env(THREADS)
+
+# kit
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set sram_masters {
+  RM_IHPSG13_1P_512x64_c2_bm_bist
+  RM_IHPSG13_1P_256x64_c2_bm_bist
+  RM_IHPSG13_1P_256x32_c2_bm_bist
+}
+
+# corners
+array set cell_corner {
+  slow slow_1p08V_125C
+  typ  typ_1p20V_25C
+  fast fast_1p32V_m40C
+}
+array set sram_corner {
+  slow slow_1p08V_125C
+  typ  typ_1p20V_25C
+  fast fast_1p32V_m55C
+}
+set corner slow
+if {[info exists ::env(CORNER)]} {
+  set corner $::env(CORNER)
+}
+
+proc read_libraries {} {
+  global kit sram_masters cell_corner sram_corner corner level
+  read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_corner($corner).lib
+  foreach master $sram_masters {
+    read_liberty $kit/sg13g2_sram/lib/${master}_$sram_corner($corner).lib
+  }
+  if {$level eq "jd_top"} {
+    read_liberty $::env(STAGE_VIEWS)/jd_stage_$corner.lib
+  }
+}
+
+proc read_physical {} {
+  global kit sram_masters level
+  read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
+  read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+  foreach master $sram_masters {
+    read_lef $kit/sg13g2_sram/lef/$master.lef
+  }
+  if {$level eq "jd_top"} {
+    read_lef $::env(STAGE_VIEWS)/jd_stage.lef
+  }
+}
+
+# the checkpoint of the previous stage, or the netlist before the floorplan
+proc open_design {checkpoint} {
+  global level
+  if {$checkpoint eq "netlist"} {
+    read_physical
+    read_libraries
+    read_verilog $::env(NETLIST)
+    link_design $level
+  } else {
+    read_libraries
+    read_db $checkpoint
+  }
+  if {[info exists ::env(SDC)] && [file exists $::env(SDC)]} {
+    # scan_en and scan_mode stay free in the layout, so that shift paths get hold repair
+    set ::scan_controls_free 1
+    read_sdc $::env(SDC)
+  } else {
+    puts "note: no constraints read, timing is not judged in this stage"
+  }
+}
+
+# The kit's pattern rules are the ones that sign-off uses, scaled by about 11%
+# at the slow and fast corners. Its magic-based rules read some 2.5 times the
+# wire capacitance.
+proc extraction_rules_file {} {
+  return $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+}
+
+# Wire values per micron, from the extraction of the routed partition. The
+# technology LEF's layer values gave 0.6 times the extracted capacitance, which
+# left 0.7 ns of setup unseen until extraction.
+proc set_wire_values {} {
+  set_wire_rc -signal -resistance 3.17e-3 -capacitance 1.59e-4
+  set_wire_rc -clock -resistance 3.30e-3 -capacitance 1.32e-4
+}
+
+proc write_checkpoint {name} {
+  global results
+  write_db $results/$name.odb
+  write_def $results/$name.def
+}
+
+# design units from microns
+proc dbu {microns} {
+  return [expr {round($microns * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+proc microns {units} {
+  return [expr {double($units) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}

@@ -1,0 +1,34 @@
+source [file dirname [info script]]/common.tcl
+
+open_design $results/3_place.odb
+set_wire_values
+
+# clock tree
+# The kit's Liberty allows a fanout of 8, which binds the tree's leaves too.
+clock_tree_synthesis -root_buf sg13g2_buf_16 \
+  -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
+  -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60
+
+# The port budgets count from the registers' mean clock arrival, so the
+# constraints are read again once the tree stands.
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+estimate_parasitics -placement
+
+# electrical and timing repair
+# Hold into the SRAMs' address and data pins needs a margin of 0.1 ns.
+repair_design
+repair_timing -setup
+repair_timing -hold -hold_margin 0.1
+detailed_placement
+check_placement -verbose
+
+report_clock_skew > $reports/4_cts_skew.rpt
+report_checks -path_delay max -group_path_count 5 > $reports/4_cts_setup.rpt
+report_checks -path_delay min -group_path_count 5 > $reports/4_cts_hold.rpt
+report_worst_slack -max > $reports/4_cts.rpt
+report_tns -max >> $reports/4_cts.rpt
+report_worst_slack -min >> $reports/4_cts.rpt
+report_tns -min >> $reports/4_cts.rpt
+
+write_checkpoint 4_cts

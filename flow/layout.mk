@@ -1,0 +1,57 @@
+# Layout rules beside the stage steps of the top-level Makefile. The place and
+# route executable is $(PNR_EXE) from tools/flow.mk, and pictures come from
+# OpenROAD's GUI, which reads DEF.
+
+LAYOUT ?= $(PNR_EXE)
+LAYOUT_GUI ?= openroad -gui
+LAYOUT_THREADS ?= $(THREADS)
+
+export UPF ?= upf/jd_top.upf
+
+layout_env = LEVEL=$(1) RESULTS=$(BUILD)/$(1) THREADS=$(LAYOUT_THREADS) \
+	STAGE_VIEWS=$(BUILD)/$(STAGE)/views
+
+# scripts that every step sources, beside the step's own
+layout_checkpoints := 1_floorplan 2_pdn 3_place 4_cts 5_route 6_final
+$(foreach level,$(LEVELS),$(foreach checkpoint,$(layout_checkpoints),\
+  $(eval $(BUILD)/$(level)/$(checkpoint).odb: flow/common.tcl)))
+$(foreach level,$(LEVELS),$(eval $(BUILD)/$(level)/1_floorplan.odb: flow/floorplan.tcl))
+$(foreach level,$(LEVELS),$(eval $(BUILD)/$(level)/6_final.odb: flow/gds.py))
+$(foreach level,$(LEVELS),$(eval $(BUILD)/$(level)/views/$(level).lef: flow/common.tcl))
+$(BUILD)/$(TOP)/1_floorplan.odb: $(UPF)
+
+.PHONY: pictures check-floorplan check-floorplan-stage check-floorplan-top check-floorplan-bad
+
+# pictures of the placed levels
+pictures: $(BUILD)/$(STAGE)/reports/3_place.png $(BUILD)/$(TOP)/reports/3_place.png
+
+$(BUILD)/%/reports/3_place.png: $(BUILD)/%/3_place.odb flow/common.tcl flow/picture.tcl
+	@mkdir -p $(BUILD)/$*/logs
+	$(call layout_env,$*) PICTURE_DEF=$(BUILD)/$*/3_place.def PICTURE=$@ PICTURE_WIDTH=1400 \
+	QT_QPA_PLATFORM=offscreen $(LAYOUT_GUI) flow/picture.tcl > $(BUILD)/$*/logs/picture.log 2>&1
+
+# floorplan and scan targets on the placed levels
+check_floorplan = $(call layout_env,$(1)) CHECKPOINT=$(2) \
+	$(LAYOUT) -exit -no_init -threads $(LAYOUT_THREADS) -log $(BUILD)/$(1)/logs/check_floorplan.log \
+	scripts/check_floorplan.tcl
+
+check-floorplan: check-floorplan-stage check-floorplan-top
+
+check-floorplan-stage: $(BUILD)/$(STAGE)/3_place.odb
+	$(call check_floorplan,$(STAGE),$<)
+
+check-floorplan-top: $(BUILD)/$(TOP)/3_place.odb
+	$(call check_floorplan,$(TOP),$<)
+
+# A placed partition spoiled on purpose must be refused for each of its three
+# faults, not for a crash of the check.
+bad_log = $(BUILD)/$(STAGE)/bad/logs/check_floorplan.log
+check-floorplan-bad: $(BUILD)/$(STAGE)/3_place.odb
+	@mkdir -p $(BUILD)/$(STAGE)/bad/reports $(BUILD)/$(STAGE)/bad/logs
+	$(call layout_env,$(STAGE)) CHECKPOINT=$< BAD=$(BUILD)/$(STAGE)/bad/3_place.odb \
+	$(LAYOUT) -exit -no_init -log $(BUILD)/$(STAGE)/bad/logs/spoil.log tests/cases/spoil_floorplan.tcl
+	! $(call layout_env,$(STAGE)) RESULTS=$(BUILD)/$(STAGE)/bad CHECKPOINT=$(BUILD)/$(STAGE)/bad/3_place.odb \
+	$(LAYOUT) -exit -no_init -log $(bad_log) scripts/check_floorplan.tcl
+	grep -q '^FAIL: signal routing ends on TopMetal2' $(bad_log)
+	grep -q '^FAIL: .* MX at' $(bad_log)
+	grep -q '^FAIL: .*astray: tap_valid' $(bad_log)

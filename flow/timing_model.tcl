@@ -1,0 +1,22 @@
+source [file dirname [info script]]/common.tcl
+
+# one corner a session, or the view takes another corner's clock-to-output
+# The ports' driving cell would be counted into every arc of the view, so the
+# constraints leave it out here.
+set ::skip_port_drivers 1
+open_design $::env(ABSTRACT_SOURCE)
+
+# extracted wires once the partition is routed, estimates before
+file mkdir $results/views
+if {[[[ord::get_db_block] findNet clk] getWire] ne "NULL"} {
+  set ::clock_tree_built 1
+  read_sdc $::env(SDC)
+  extract_parasitics -ext_model_file [extraction_rules_file]
+  write_spef $results/views/${level}_$corner.spef
+  read_spef $results/views/${level}_$corner.spef
+} else {
+  set_wire_values
+  estimate_parasitics -placement
+}
+
+write_timing_model -library_name ${level}_$corner -cell_name $level $results/views/${level}_$corner.lib
