@@ -44,6 +44,7 @@ BLACKBOXES_$(TOP) := $(STAGE)
 
 include tools/flow.mk
 -include tools/sim.mk
+-include tools/netsim.mk
 include flow/layout.mk
 
 # synthesis
@@ -127,8 +128,9 @@ signoff-stage: final-stage views-stage
 signoff-top: final-top signoff-stage
 	signoff run signoff/$(TOP).toml
 
-# simulation, recipes from tools/sim.mk
-.PHONY: bench gatesim shift xsim
+# simulation, recipes from tools/sim.mk and tools/netsim.mk
+# each *-bad target passes only when its check refuses a spoiled input
+.PHONY: bench gatesim shift xsim domain-off shift-bad xsim-bad domain-off-bad
 bench:
 	$(BENCH_RECIPE)
 gatesim:
@@ -137,10 +139,19 @@ shift:
 	$(SHIFT_RECIPE)
 xsim:
 	$(XSIM_RECIPE)
+domain-off:
+	$(DOMAIN_OFF_RECIPE)
+shift-bad:
+	$(SHIFT_BAD_RECIPE)
+xsim-bad:
+	$(XSIM_BAD_RECIPE)
+domain-off-bad:
+	$(DOMAIN_OFF_BAD_RECIPE)
 BENCH_RECIPE ?= @echo "bench: tools/sim.mk gives no recipe" >&2; false
 GATESIM_RECIPE ?= @echo "gatesim: tools/sim.mk gives no recipe" >&2; false
 SHIFT_RECIPE ?= @echo "shift: tools/sim.mk gives no recipe" >&2; false
 XSIM_RECIPE ?= @echo "xsim: tools/sim.mk gives no recipe" >&2; false
+DOMAIN_OFF_RECIPE ?= @echo "domain-off: tools/netsim.mk gives no recipe" >&2; false
 
 .PHONY: clean
 clean:
