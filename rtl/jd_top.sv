@@ -604,20 +604,15 @@ module jd_top #(
     );
   end
 
-  // chain 3 shifts on ring_clk, so its clamp follows the ring domain
-  for (genvar i = 0; i < 3; i++) begin : g_clamp_stage4_scan_out
+  // scan outputs are held low outside test mode, so they never show a flop
+  // that reset does not reach, and stay clamped while stages 3 and 4 are off
+  for (genvar i = 0; i < 4; i++) begin : g_clamp_stage4_scan_out
     jd_clamp_and u_clamp_stage4_scan_out (
       .data_in  (s4_scan_out[i]),
-      .enable   (clamp_enable),
+      .enable   (scan_mode),
       .data_out (scan_out[i])
     );
   end
-
-  jd_clamp_and u_clamp_stage4_scan_out_ring (
-    .data_in  (s4_scan_out[3]),
-    .enable   (ring_clamp_enable),
-    .data_out (scan_out[3])
-  );
 
   jd_clamp_and u_clamp_stage4_ring_valid (
     .data_in  (s4_ring_valid),

@@ -6,13 +6,15 @@ create_power_domain PD_SW -elements {u_stage3 u_stage4}
 # isolation
 # the clamps are jd_clamp_and and jd_clamp_or cells that the rtl places in jd_top (u_clamp_*), so no strategy
 # maps an isolation cell and nothing is inserted
-# scan_mode forces every clamp open in the rtl
+# scan_mode forces every clamp open in the rtl, and the scan outputs are clamped outside test mode
 set_isolation iso_core -domain PD_SW -applies_to outputs -clamp_value 0 \
   -isolation_signal u_power_seq/isolate -isolation_sense high -location parent
 set_isolation iso_ready -domain PD_SW -applies_to outputs -clamp_value 1 \
   -isolation_signal u_power_seq/isolate -isolation_sense high -location parent
 set_isolation iso_ring -domain PD_SW -applies_to outputs -clamp_value 0 \
   -isolation_signal u_ring_bypass/joined -isolation_sense low -location parent
+set_isolation iso_scan -domain PD_SW -applies_to outputs -clamp_value 0 \
+  -isolation_signal scan_mode -isolation_sense low -location parent
 
 # supplies and the pins of each strategy
 # openroad's read_upf has neither supply commands nor element lists, so it skips this part, and a flow run there
@@ -33,7 +35,8 @@ if {[llength [info commands create_supply_net]]} {
   set_domain_supply_net PD_SW -primary_power_net VDD_SW -primary_ground_net VSS
 
   set_isolation iso_core -update -domain PD_SW \
-    -elements {u_stage4/tap_valid u_stage4/tap_last u_stage4/tap_data u_stage4/scan_out}
+    -elements {u_stage4/tap_valid u_stage4/tap_last u_stage4/tap_data}
   set_isolation iso_ready -update -domain PD_SW -elements {u_stage3/up_ready}
   set_isolation iso_ring -update -domain PD_SW -elements {u_stage4/ring_out_valid u_stage4/ring_out_data}
+  set_isolation iso_scan -update -domain PD_SW -elements {u_stage4/scan_out}
 }
