@@ -83,3 +83,8 @@ tool-versions:
 	@$(PNR_EXE) --version
 	@$(EQUIVALENCE_EXE) --version
 	@-poppy --version
+
+# one of the project's own scripts in the layout tool: make layout-tool ARGS=SCRIPT
+.PHONY: layout-tool
+layout-tool:
+	$(PNR_EXE) -exit -no_init -threads $(THREADS) $(ARGS)
