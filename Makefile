@@ -153,6 +153,10 @@ SHIFT_RECIPE ?= @echo "shift: tools/sim.mk gives no recipe" >&2; false
 XSIM_RECIPE ?= @echo "xsim: tools/sim.mk gives no recipe" >&2; false
 DOMAIN_OFF_RECIPE ?= @echo "domain-off: tools/netsim.mk gives no recipe" >&2; false
 
+.PHONY: ci
+ci:
+	scripts/ci.sh
+
 .PHONY: clean
 clean:
 	rm -rf $(addprefix $(BUILD)/,$(LEVELS))

@@ -1,0 +1,95 @@
+#!/usr/bin/env bash
+# The CI gate: bench and mutants, the flow at full size through routing at both
+# levels with its gate, the early sign-off on each placed level, equivalence of
+# the partition's final netlist, and the floorplan check. A failing item that
+# signoff/pending lists under its key does not fail the gate.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+out=build/ci
+mkdir -p "$out"
+threads=${CI_THREADS:-8}
+passed=0
+failed=0
+
+pending() {
+  grep -q "^$1[[:space:]]" signoff/pending 2>/dev/null
+}
+
+record() {
+  local name=$1 status=$2
+  if [ "$status" -eq 0 ]; then
+    echo "ci: $name passed"
+    passed=$((passed + 1))
+  elif pending "$name"; then
+    echo "ci: $name failed, listed in signoff/pending"
+    passed=$((passed + 1))
+  else
+    echo "ci: $name FAILED"
+    failed=$((failed + 1))
+  fi
+}
+
+step() {
+  local name=$1
+  shift
+  echo "ci: $name: $*"
+  "$@" > "$out/$name.log" 2>&1
+  local status=$?
+  tail -n 4 "$out/$name.log"
+  record "$name" $status
+}
+
+# bench, mutants, design and lock; signoff exits 0 on PARTIAL and OPEN
+step function_top signoff run signoff/jd_top.toml --only lock,design,bench,mutants -j "$threads" --out "$out/function_top"
+step function_stage signoff run signoff/jd_stage.toml --only lock,design,bench -j "$threads" --out "$out/function_stage"
+
+# the flow at full size, partition first
+step flow_stage make THREADS="$threads" final-stage views-stage
+step flow_top make THREADS="$threads" route-top
+
+# the flow gate on each level's routed checkpoint, and once on spoiled constraints
+gate() {
+  local level=$1 sdc=$2 checkpoint=$3
+  LEVEL=$level RESULTS=build/$level THREADS=$threads CHECKPOINT=$checkpoint MODE_SDC=$sdc \
+    STAGE_VIEWS=build/jd_stage/views make --no-print-directory -s layout-tool THREADS="$threads" ARGS=scripts/check_flow.tcl \
+    > "$out/gate_$level.log" 2>&1
+  grep '^FLOW ' "$out/gate_$level.log" > "$out/gate_$level.txt"
+  if [ ! -s "$out/gate_$level.txt" ]; then
+    record "flow_gate_$level" 1
+    return
+  fi
+  while read -r _ key figure verdict; do
+    echo "ci: $level $key $figure"
+    if [ "$verdict" = pass ]; then
+      record "flow_${level}_$key" 0
+    else
+      record "flow_${level}_$key" 1
+    fi
+  done < "$out/gate_$level.txt"
+}
+gate jd_stage constraints/jd_stage_func.sdc build/jd_stage/5_route.odb
+gate jd_top constraints/jd_top_func4.sdc build/jd_top/5_route.odb
+
+tests/cases/spoil_constraints.sh constraints/jd_stage_func.sdc "$out/spoiled"
+LEVEL=jd_stage RESULTS=build/jd_stage THREADS=$threads CHECKPOINT=build/jd_stage/3_place.odb \
+  MODE_SDC=$out/spoiled/jd_stage_func.sdc STAGE_VIEWS=build/jd_stage/views \
+  make --no-print-directory -s layout-tool THREADS="$threads" ARGS=scripts/check_flow.tcl > "$out/gate_spoiled.log" 2>&1
+grep -q '^FLOW sdc_unmatched .* fail' "$out/gate_spoiled.log" \
+  && grep -q '^FLOW unconstrained_endpoints .* fail' "$out/gate_spoiled.log"
+record flow_gate_refuses_spoiled_constraints $?
+
+# early sign-off of each placed level
+step early_stage signoff run signoff/jd_stage.toml --early build/jd_stage/3_place.def -j "$threads" --out "$out/early_stage"
+step early_top signoff run signoff/jd_top.toml --early build/jd_top/3_place.def -j "$threads" --out "$out/early_top"
+
+# equivalence of the last netlists with the RTL
+step equivalence_stage make equivalence-final-stage
+step equivalence_top make equivalence-final-top
+
+# floorplan and scan targets
+step floorplan make check-floorplan
+step floorplan_refuses_spoiled make check-floorplan-bad
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
