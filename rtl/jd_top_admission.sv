@@ -50,8 +50,13 @@ module jd_top_admission (
   end
 
   always_ff @(posedge clk) begin
-    if (admit) begin
-      shift_by_parity[3*admit_parity +: 3] <= built_shift;
+    // an indexed part-select with a one-bit product was read differently by
+    // another tool, so each half is written by name
+    if (admit && !admit_parity) begin
+      shift_by_parity[2:0] <= built_shift;
+    end
+    if (admit && admit_parity) begin
+      shift_by_parity[5:3] <= built_shift;
     end
   end
 

@@ -62,7 +62,7 @@ module jd_top_output (
   end
 
   // soft symbol: sat16(z << 2 shift)
-  assign shift = shift_by_parity[3*tap_parity +: 3];
+  assign shift = tap_parity ? shift_by_parity[5:3] : shift_by_parity[2:0];
   assign scaled = 27'(signed'(tap_data)) <<< {shift, 1'b0};
   assign code_row = {code, 3'd0} + {3'd0, code, 1'b0} + {4'd0, code};
 
