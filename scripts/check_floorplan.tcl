@@ -45,8 +45,7 @@ switch $level {
 }
 # The floorplan sizes a level for its synthesized cells, and placement repair
 # then adds 4 to 5% of cell area, so a placed level may stand up to four points
-# above its target. A partition is sized for its target, so it may not fall
-# far below.
+# above its target, and no more than five below it.
 set over_allowance 4.0
 set under_allowance 5.0
 set channel_limit 30.0
@@ -108,10 +107,8 @@ foreach inst $cells {
 set measured [expr {$free > 0 ? 100.0 * $area / $free : 100.0}]
 judge [expr {$measured <= $utilization + $over_allowance}] \
   [format "utilization %.1f%% of %.0f um2, at most %.1f%%" $measured $free [expr {$utilization + $over_allowance}]]
-if {$level eq "jd_stage"} {
-  judge [expr {$measured >= $utilization - $under_allowance}] \
-    [format "utilization %.1f%%, at least %.1f%%" $measured [expr {$utilization - $under_allowance}]]
-}
+judge [expr {$measured >= $utilization - $under_allowance}] \
+  [format "utilization %.1f%%, at least %.1f%%" $measured [expr {$utilization - $under_allowance}]]
 
 # keep-outs: every block stands in a blockage, and no cell stands in one
 set bare {}

@@ -88,7 +88,8 @@ step equivalence_stage make equivalence-final-stage
 step equivalence_top make equivalence-final-top
 
 # floorplan and scan targets
-step floorplan make check-floorplan
+step floorplan_stage make check-floorplan-stage
+step floorplan_top make check-floorplan-top
 step floorplan_refuses_spoiled make check-floorplan-bad
 
 echo "$passed passed, $failed failed"
