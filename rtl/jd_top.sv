@@ -453,9 +453,7 @@ module jd_top #(
   logic [3:0]  s3_scan_out;
   logic [3:0]  s4_scan_out;
 
-  jd_stage #(
-    .LANES (LANES)
-  ) u_stage1 (
+  jd_stage u_stage1 (
     .clk            (clk),
     .rst_n          (rst_n),
     .ring_clk       (ring_clk),
@@ -484,9 +482,7 @@ module jd_top #(
     .scan_out       (s1_scan_out)
   );
 
-  jd_stage #(
-    .LANES (LANES)
-  ) u_stage2 (
+  jd_stage u_stage2 (
     .clk            (clk),
     .rst_n          (rst_n),
     .ring_clk       (ring_clk),
@@ -515,9 +511,7 @@ module jd_top #(
     .scan_out       (s2_scan_out)
   );
 
-  jd_stage #(
-    .LANES (LANES)
-  ) u_stage3 (
+  jd_stage u_stage3 (
     .clk            (clk),
     .rst_n          (stage34_rst_n),
     .ring_clk       (ring_clk),
@@ -546,9 +540,7 @@ module jd_top #(
     .scan_out       (s3_scan_out)
   );
 
-  jd_stage #(
-    .LANES (LANES)
-  ) u_stage4 (
+  jd_stage u_stage4 (
     .clk            (clk),
     .rst_n          (stage34_rst_n),
     .ring_clk       (ring_clk),

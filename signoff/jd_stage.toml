@@ -20,6 +20,10 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
+# the partition is tested where it stands, by the top's bench, which also builds the top's estimate SRAM
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
 
 # the flow reads the kit's own views; sign-off must read the same technology LEF
 [platform]
