@@ -82,7 +82,9 @@ scan_out       out   4
 Every port of the partition except the clocks, resets, stage_id, scan_en and
 scan_mode is registered inside the partition: an input is captured by a flop
 and an output is driven from a flop. stage_id is static and may feed logic
-directly.
+directly. The one other exception is dn_ready, which drives only the load of a
+two-entry output skid (the dn_ flops and one spare word), one mux level behind
+the pin.
 
 Word formats
 ------------
@@ -145,7 +147,9 @@ A node whose address matches a read frame replaces beat 2 with the register's
 value and sets the acknowledge bit. On a write it writes the register and sets
 the acknowledge bit. A frame for any other address passes unchanged, so a
 frame comes back to its sender unanswered, with acknowledge clear, when no
-node has its address. Inside jd_top the ring runs from ring_in through the top
+node has its address. A node answers a frame for its address whatever the
+acknowledge bit it arrives with. Outside valid beats the ring data and the
+tap data carry no meaning, and receivers must ignore them. Inside jd_top the ring runs from ring_in through the top
 node (address 16), u_stage1 (17), u_stage2 (18), u_stage3 (19) and u_stage4
 (20) to ring_out. While stages 3 and 4 are bypassed, the ring runs from
 u_stage2 straight to ring_out, stage 3 receives no beats, and frames for
@@ -169,8 +173,8 @@ address     rw   reset meaning
 =========== ==== ===== ==============================================================
 
 Registers 0x80 to 0x83 hold the core's status, copied into the ring domain by
-a request and acknowledge, so a read shows a value at most a few microseconds
-old. A core reset clears them, a ring reset clears the copy until the next
+a request and acknowledge that repeats without pause, so a read shows a value
+at most 2 us old. A core reset clears them, a ring reset clears the copy until the next
 update.
 
 Stage node registers (addresses 17 to 20):
@@ -180,7 +184,8 @@ address     rw   reset meaning
 =========== ==== ===== ==============================================================
 0x00        ro         stage_id
 0x01        ro   0     fields completed by the stage, modulo 256 (core status copy)
-0x02        ro   0     residual saturations, counts up to 255 and holds (status copy)
+0x02        ro   0     residual words with a saturated part, counts up to 255 and holds
+                       (status copy)
 0x03        rw   0x00  scratch
 =========== ==== ===== ==============================================================
 
@@ -241,9 +246,12 @@ core reset, the sample and estimate sources must both resume at the first word
 of the same field (see :doc:`integration`).
 
 A ring reset alone (ring_rst_n) returns the ring registers to their reset
-values and clears the ring state. Stages 3 and 4 are then bypassed with their
+values and clears the ring state. The ring takes its first beat at the third
+rising edge of ring_clk after ring_rst_n rises. Stages 3 and 4 are then bypassed with their
 ring clamps active. The core's join request is a level, so if the stages are
-powered the ring domain joins them again at the next gap. The next field whose
+powered the ring domain joins them again at the next gap. Until then
+four-stage admission is not allowed, so a field admitted in that time runs in
+two-stage mode after the chain has drained, and is counted in register 0x81. The next field whose
 estimate header is accepted takes the reset settings. The datapath keeps
 running and fields already accepted keep their settings.
 

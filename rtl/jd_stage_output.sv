@@ -290,9 +290,12 @@ module jd_stage_output (
   // words ready for the link
   logic [67:0] head;
   logic        head_valid;
-  logic        advance;
   logic        tap_second;
   logic        pop;
+  logic [66:0] spare;
+  logic        spare_valid;
+  logic        offered;
+  logic        output_load;
 
   jd_stage_fifo #(
     .WIDTH        (68),
@@ -311,26 +314,48 @@ module jd_stage_output (
 
   // a tapped statistic takes two tap beats, so the next one waits a cycle
   assign head_valid = fill != '0;
-  assign advance = !dn_valid || dn_ready;
-  assign pop = head_valid && advance && !(head[67] && tap_second);
+  assign pop = head_valid && !spare_valid && !(head[67] && tap_second);
+
+  // output skid
+  // dn_ready only chooses whether the dn_ flops load, which keeps it one mux
+  // level from the pin. A word popped while the output is held waits in the
+  // spare, and the FIFO stops until the spare is empty again.
+  assign offered = spare_valid || pop;
+  assign output_load = dn_ready || !dn_valid;
+
+  always_ff @(posedge clk) begin
+    if (pop) begin
+      spare <= head[66:0];
+    end
+  end
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      spare_valid <= 1'b0;
+    end else if (output_load) begin
+      spare_valid <= 1'b0;
+    end else if (pop) begin
+      spare_valid <= 1'b1;
+    end
+  end
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       dn_valid <= 1'b0;
       dn_kind <= '0;
       dn_last <= 1'b0;
-    end else if (pop) begin
-      dn_valid <= 1'b1;
-      dn_kind <= head[65:64];
-      dn_last <= head[66];
-    end else if (dn_ready) begin
-      dn_valid <= 1'b0;
+    end else if (output_load) begin
+      dn_valid <= offered;
+      if (offered) begin
+        dn_kind <= spare_valid ? spare[65:64] : head[65:64];
+        dn_last <= spare_valid ? spare[66] : head[66];
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (pop) begin
-      dn_data <= head[63:0];
+    if (output_load && offered) begin
+      dn_data <= spare_valid ? spare[63:0] : head[63:0];
     end
   end
 
@@ -368,6 +393,17 @@ module jd_stage_output (
     end
   end
 
-  assign field_completed = dn_valid && dn_ready && dn_last;
+  // a field's last word has moved once the output no longer shows it
+  logic last_shown;
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      last_shown <= 1'b0;
+    end else begin
+      last_shown <= dn_valid && dn_last;
+    end
+  end
+
+  assign field_completed = last_shown && !(dn_valid && dn_last);
 
 endmodule

@@ -68,10 +68,12 @@ module jd_top_builder (
   logic signed [7:0]  tap_q [2][16];
   logic signed [8:0]  term_i [2][16];
   logic signed [8:0]  term_q [2][16];
-  logic signed [10:0] group_next_i [2][4];
-  logic signed [10:0] group_next_q [2][4];
-  logic signed [10:0] group_i [2][4];
-  logic signed [10:0] group_q [2][4];
+  logic signed [9:0]  pair_next_i [2][8];
+  logic signed [9:0]  pair_next_q [2][8];
+  logic signed [9:0]  pair_i [2][8];
+  logic signed [9:0]  pair_q [2][8];
+  logic signed [12:0] full_next_i [2];
+  logic signed [12:0] full_next_q [2];
   logic signed [12:0] full_i [2];
   logic signed [12:0] full_q [2];
   logic [4:0]  range_flags;
@@ -214,7 +216,9 @@ module jd_top_builder (
     end
   end
 
-  // rotated taps, summed in groups of four
+  // rotated taps, summed in pairs
+  // The rotation and a sum of four taps took 5.8 ns at the slow corner, so
+  // only pairs are summed here and the next stage adds all eight.
   always_comb begin
     for (int a = 0; a < 2; a++) begin
       for (int i = 0; i < 16; i++) begin
@@ -237,24 +241,33 @@ module jd_top_builder (
           end
         endcase
       end
-      for (int g = 0; g < 4; g++) begin
-        group_next_i[a][g] = 11'(term_i[a][4*g]) + 11'(term_i[a][4*g+1]) + 11'(term_i[a][4*g+2]) + 11'(term_i[a][4*g+3]);
-        group_next_q[a][g] = 11'(term_q[a][4*g]) + 11'(term_q[a][4*g+1]) + 11'(term_q[a][4*g+2]) + 11'(term_q[a][4*g+3]);
+      for (int p = 0; p < 8; p++) begin
+        pair_next_i[a][p] = 10'(term_i[a][2*p]) + 10'(term_i[a][2*p+1]);
+        pair_next_q[a][p] = 10'(term_q[a][2*p]) + 10'(term_q[a][2*p+1]);
       end
     end
   end
 
   always_ff @(posedge work_clk) begin
-    group_i <= group_next_i;
-    group_q <= group_next_q;
+    pair_i <= pair_next_i;
+    pair_q <= pair_next_q;
   end
 
   // response sums
-  always_ff @(posedge work_clk) begin
+  always_comb begin
     for (int a = 0; a < 2; a++) begin
-      full_i[a] <= 13'(group_i[a][0]) + 13'(group_i[a][1]) + 13'(group_i[a][2]) + 13'(group_i[a][3]);
-      full_q[a] <= 13'(group_q[a][0]) + 13'(group_q[a][1]) + 13'(group_q[a][2]) + 13'(group_q[a][3]);
+      full_next_i[a] = '0;
+      full_next_q[a] = '0;
+      for (int p = 0; p < 8; p++) begin
+        full_next_i[a] = full_next_i[a] + 13'(pair_i[a][p]);
+        full_next_q[a] = full_next_q[a] + 13'(pair_q[a][p]);
+      end
     end
+  end
+
+  always_ff @(posedge work_clk) begin
+    full_i <= full_next_i;
+    full_q <= full_next_q;
   end
 
   // shift search: flag s marks a part outside -128 << s to (128 << s) - 1

@@ -29,7 +29,7 @@ module jd_top_matched_filter #(
 
   localparam int SUB = 4 / LANES;
   localparam int CHIPS = 367;
-  localparam int STAGES = 4;
+  localparam int STAGES = 5;
 
   typedef enum logic [2:0] {
     IDLE,
@@ -162,7 +162,7 @@ module jd_top_matched_filter #(
     chip_tag_in.zero = (chip_index >= 10'(CHIPS));
   end
 
-  assign pipe_active = (state != IDLE) || token[0].valid || token[1].valid || token[2].valid || token[3].valid;
+  assign pipe_active = (state != IDLE) || token[0].valid || token[1].valid || token[2].valid || token[3].valid || token[4].valid;
 
   jd_clock_gate u_pipe_gate (
     .clk         (clk),
@@ -210,18 +210,26 @@ module jd_top_matched_filter #(
   end
 
   // lane products: lane l takes value l + LANES * sub of the word, for windows n and n+1
+  // An 8x12 product filled a cycle at the slow corner, and so did the sum of
+  // eight of them with the accumulator. Each lane therefore forms its complex
+  // product in two halves, by the high and low nibble of beta, and the lanes
+  // are summed a stage ahead of the accumulator.
   logic signed [7:0]  beta_i [LANES];
   logic signed [7:0]  beta_q [LANES];
+  logic signed [3:0]  beta_i_high [LANES];
+  logic signed [3:0]  beta_q_high [LANES];
+  logic signed [4:0]  beta_i_low [LANES];
+  logic signed [4:0]  beta_q_low [LANES];
   logic signed [11:0] chip_i [LANES][2];
   logic signed [11:0] chip_q [LANES][2];
-  logic signed [19:0] next_ii [LANES][2];
-  logic signed [19:0] next_qq [LANES][2];
-  logic signed [19:0] next_iq [LANES][2];
-  logic signed [19:0] next_qi [LANES][2];
-  logic signed [19:0] product_ii [LANES][2];
-  logic signed [19:0] product_qq [LANES][2];
-  logic signed [19:0] product_iq [LANES][2];
-  logic signed [19:0] product_qi [LANES][2];
+  logic signed [16:0] next_high_i [LANES][2];
+  logic signed [16:0] next_high_q [LANES][2];
+  logic signed [16:0] next_low_i [LANES][2];
+  logic signed [16:0] next_low_q [LANES][2];
+  logic signed [16:0] high_i [LANES][2];
+  logic signed [16:0] high_q [LANES][2];
+  logic signed [16:0] low_i [LANES][2];
+  logic signed [16:0] low_q [LANES][2];
 
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
@@ -229,22 +237,48 @@ module jd_top_matched_filter #(
       v = (SUB == 1) ? l : l + LANES * int'(token[2].sub);
       beta_i[l] = beta_word[16*v +: 8];
       beta_q[l] = beta_word[16*v+8 +: 8];
+      beta_i_high[l] = beta_i[l][7:4];
+      beta_q_high[l] = beta_q[l][7:4];
+      beta_i_low[l] = {1'b0, beta_i[l][3:0]};
+      beta_q_low[l] = {1'b0, beta_q[l][3:0]};
       for (int w = 0; w < 2; w++) begin
         chip_i[l][w] = chip_now[2*w + (v % 2)][24*(v/2) +: 12];
         chip_q[l][w] = chip_now[2*w + (v % 2)][24*(v/2)+12 +: 12];
-        next_ii[l][w] = beta_i[l] * chip_i[l][w];
-        next_qq[l][w] = beta_q[l] * chip_q[l][w];
-        next_iq[l][w] = beta_i[l] * chip_q[l][w];
-        next_qi[l][w] = beta_q[l] * chip_i[l][w];
+        next_high_i[l][w] = beta_i_high[l] * chip_i[l][w] + beta_q_high[l] * chip_q[l][w];
+        next_high_q[l][w] = beta_i_high[l] * chip_q[l][w] - beta_q_high[l] * chip_i[l][w];
+        next_low_i[l][w] = beta_i_low[l] * chip_i[l][w] + beta_q_low[l] * chip_q[l][w];
+        next_low_q[l][w] = beta_i_low[l] * chip_q[l][w] - beta_q_low[l] * chip_i[l][w];
       end
     end
   end
 
   always_ff @(posedge pipe_clk) begin
-    product_ii <= next_ii;
-    product_qq <= next_qq;
-    product_iq <= next_iq;
-    product_qi <= next_qi;
+    high_i <= next_high_i;
+    high_q <= next_high_q;
+    low_i <= next_low_i;
+    low_q <= next_low_q;
+  end
+
+  // lane sums of the complex products, 23 bits for four lanes
+  logic signed [22:0] next_lane_i [2];
+  logic signed [22:0] next_lane_q [2];
+  logic signed [22:0] lane_i [2];
+  logic signed [22:0] lane_q [2];
+
+  always_comb begin
+    for (int w = 0; w < 2; w++) begin
+      next_lane_i[w] = '0;
+      next_lane_q[w] = '0;
+      for (int l = 0; l < LANES; l++) begin
+        next_lane_i[w] = next_lane_i[w] + (23'(high_i[l][w]) <<< 4) + 23'(low_i[l][w]);
+        next_lane_q[w] = next_lane_q[w] + (23'(high_q[l][w]) <<< 4) + 23'(low_q[l][w]);
+      end
+    end
+  end
+
+  always_ff @(posedge pipe_clk) begin
+    lane_i <= next_lane_i;
+    lane_q <= next_lane_q;
   end
 
   // accumulators rotate through the codes, the head is the token's code
@@ -264,19 +298,17 @@ module jd_top_matched_filter #(
       logic signed [30:0] sum_q;
       head_i[w] = accumulator_head[62*w +: 31];
       head_q[w] = accumulator_head[62*w+31 +: 31];
-      sum_i = token[3].first ? 31'sd0 : head_i[w];
-      sum_q = token[3].first ? 31'sd0 : head_q[w];
-      for (int l = 0; l < LANES; l++) begin
-        sum_i = sum_i + 31'(product_ii[l][w]) + 31'(product_qq[l][w]);
-        sum_q = sum_q + 31'(product_iq[l][w]) - 31'(product_qi[l][w]);
-      end
+      sum_i = token[4].first ? 31'sd0 : head_i[w];
+      sum_q = token[4].first ? 31'sd0 : head_q[w];
+      sum_i = sum_i + 31'(lane_i[w]);
+      sum_q = sum_q + 31'(lane_q[w]);
       head_next[62*w +: 31] = sum_i;
       head_next[62*w+31 +: 31] = sum_q;
     end
   end
 
-  assign head_enable = token[3].valid;
-  assign body_enable = token[3].valid && token[3].rotate;
+  assign head_enable = token[4].valid;
+  assign body_enable = token[4].valid && token[4].rotate;
 
   jd_clock_gate u_head_gate (
     .clk         (clk),
@@ -293,7 +325,7 @@ module jd_top_matched_filter #(
   );
 
   always_ff @(posedge head_clk) begin
-    accumulator_head <= token[3].rotate ? accumulator[1] : head_next;
+    accumulator_head <= token[4].rotate ? accumulator[1] : head_next;
   end
 
   always_ff @(posedge body_clk) begin
@@ -320,7 +352,7 @@ module jd_top_matched_filter #(
     end
   endfunction
 
-  assign push = token[3].valid && token[3].dump;
+  assign push = token[4].valid && token[4].dump;
   assign even_in = {statistic(head_q[0], field_shift), statistic(head_i[0], field_shift)};
   assign odd_in = {statistic(head_q[1], field_shift), statistic(head_i[1], field_shift)};
 

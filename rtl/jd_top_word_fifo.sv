@@ -15,46 +15,81 @@ module jd_top_word_fifo #(
 );
 
   localparam int COUNT_WIDTH = $clog2(DEPTH + 1);
+  localparam int RING = DEPTH - 1;
+  localparam int POINTER_WIDTH = $clog2(RING);
 
-  // entry 0 is the head, so the stream is driven straight from flops
-  logic [WIDTH-1:0] entry [DEPTH];
-  logic [DEPTH-1:0] filled;
-  logic [DEPTH-1:0] kept;
+  // The head is a register of its own, so the stream is driven straight from
+  // flops, and the words behind it wait in a ring. A pop then loads only the
+  // head, which keeps the receiver's ready off the ring's write enables.
+  logic [WIDTH-1:0]         ring [RING];
+  logic [WIDTH-1:0]         ring_head;
+  logic [POINTER_WIDTH-1:0] write_pointer;
+  logic [POINTER_WIDTH-1:0] read_pointer;
+  logic [COUNT_WIDTH-1:0]   ring_count;
+  logic                     ring_empty;
+  logic                     head_load;
+  logic                     ring_read;
+  logic                     ring_write;
 
-  always_comb begin
-    for (int i = 0; i < DEPTH; i++) begin
-      kept[i] = pop ? ((i < DEPTH - 1) ? filled[(i + 1) % DEPTH] : 1'b0) : filled[i];
+  assign ring_empty = ring_count == '0;
+  assign head_load = pop || !head_valid;
+  assign ring_read = head_load && !ring_empty;
+  assign ring_write = push && !(head_load && ring_empty);
+
+  function automatic logic [POINTER_WIDTH-1:0] step(input logic [POINTER_WIDTH-1:0] pointer);
+    return (pointer == POINTER_WIDTH'(RING - 1)) ? '0 : pointer + 1'b1;
+  endfunction
+
+  // a pushed word is written at the ring's tail even when it goes straight to the head
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < RING; i++) begin
+      if (push && (write_pointer == POINTER_WIDTH'(i))) begin
+        ring[i] <= push_data;
+      end
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      filled <= '0;
+      write_pointer <= '0;
+      read_pointer <= '0;
+      ring_count <= '0;
+      head_valid <= 1'b0;
       count <= '0;
     end else begin
-      for (int i = 0; i < DEPTH; i++) begin
-        filled[i] <= kept[i] || (push && ((i == 0) || kept[(i + DEPTH - 1) % DEPTH]));
+      if (ring_write) begin
+        write_pointer <= step(write_pointer);
+      end
+      if (ring_read) begin
+        read_pointer <= step(read_pointer);
+      end
+      ring_count <= ring_count + COUNT_WIDTH'(ring_write) - COUNT_WIDTH'(ring_read);
+      if (head_load) begin
+        head_valid <= !ring_empty || push;
       end
       count <= count + COUNT_WIDTH'(push) - COUNT_WIDTH'(pop);
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < DEPTH; i++) begin
-      if (push && !kept[i] && ((i == 0) || kept[(i + DEPTH - 1) % DEPTH])) begin
-        entry[i] <= push_data;
-      end else if (pop && (i < DEPTH - 1)) begin
-        entry[i] <= entry[(i + 1) % DEPTH];
+  // the last entry also answers the pointer value that never occurs
+  always_comb begin
+    ring_head = ring[RING - 1];
+    for (int i = 0; i < RING - 1; i++) begin
+      if (read_pointer == POINTER_WIDTH'(i)) begin
+        ring_head = ring[i];
       end
     end
   end
 
-  assign head_valid = filled[0];
-  assign head_data = entry[0];
+  always_ff @(posedge clk) begin
+    if (head_load && (!ring_empty || push)) begin
+      head_data <= ring_empty ? push_data : ring_head;
+    end
+  end
 
 `ifndef SYNTHESIS
-  assert property (@(posedge clk) disable iff (!rst_n) !(pop && !filled[0]));
-  assert property (@(posedge clk) disable iff (!rst_n) !(push && !pop && filled[DEPTH-1]));
+  assert property (@(posedge clk) disable iff (!rst_n) !(pop && !head_valid));
+  assert property (@(posedge clk) disable iff (!rst_n) !(push && !pop && (count == COUNT_WIDTH'(DEPTH))));
 `endif
 
 endmodule
