@@ -15,8 +15,12 @@ source [file join [file dirname [info script]] jd_stage.sdc]
 
 if {$test_controls_free} {
   set_input_delay {*}$core_clock 0.0 [get_ports {scan_en scan_mode}]
-  # scan_en and scan_mode change only between tests, so a bound is enough
-  set_max_delay -ignore_clock_latency 8.0 -from [get_ports {scan_en scan_mode}]
-  # for the same reason they need no hold check
-  set_false_path -hold -from [get_ports {scan_en scan_mode}]
+  # scan_en switches between shift and capture in the tester's 40 ns cycle, and the partition keeps a quarter of that
+  # cycle for its side, as it does for every port in shift
+  set_max_delay -ignore_clock_latency 10.0 -from [get_ports scan_en]
+  # the tester changes it 16 ns after its edge, so it needs no hold check
+  set_false_path -hold -from [get_ports scan_en]
+  # scan_mode is set before a test and held through it, so no path starts at it. It is left free, not held at 0, so
+  # that the flow also times the resets that it passes around jd_reset_sync in shift.
+  set_false_path -from [get_ports scan_mode]
 }

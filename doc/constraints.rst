@@ -87,12 +87,14 @@ scan_en and scan_mode have no budget (see Exceptions).
 Partition port budgets
 ----------------------
 
-Every port of jd_stage but the clocks, resets, stage_id, scan_en and
-scan_mode is registered at the pin, so each port path runs from a register in
-one partition to a register in the next one or in the top. A path of the core
-clock must fit the period less the setup uncertainty, 7.75 ns. The partition
-keeps a quarter of the period for its side of every port path, and the
-remainder is the port delay:
+Every port of jd_stage but the clocks, resets, stage_id, scan_en, scan_mode
+and dn_ready is registered at the pin, so each port path runs from a register
+in one partition to a register in the next one or in the top. dn_ready selects
+the load of the two-entry output skid, so its side is the pin buffer, a buffer
+tree over the skid's flops, one mux level and setup. A path of the core clock
+must fit the period less the setup uncertainty, 7.75 ns. The partition keeps a
+quarter of the period for its side of every port path, and the remainder is
+the port delay:
 
 .. code-block:: text
 
@@ -202,10 +204,15 @@ blanket, and no clock group is used.
      - jd_stage
      - all
      - tied in the top
-   * - max delay of 8.0 ns from scan_en and scan_mode, false path for hold
+   * - max delay from scan_en, 23.75 ns at jd_top and 10.0 ns at jd_stage,
+       false path for hold
      - both
      - flow only
-     - they change only between tests
+     - the tester switches scan_en 16 ns into its 40 ns cycle
+   * - false path from scan_mode
+     - both
+     - flow only
+     - set before a test and held through it
 
 A synchronizer passes a change no sooner than one period of its own clock,
 8 ns on clk and 50 ns on ring_clk. The settings copy and the status copy are
@@ -213,6 +220,16 @@ held stable from the request until the acknowledge has come back through a
 synchronizer, so data that arrives within 8.0 ns has settled well before it
 is loaded. The resets and stage_id carry an input delay of 0 on their own
 clock, so that their bound counts from the port.
+
+The flow leaves scan_en and scan_mode free, so that it also times and repairs
+the paths that only shift uses. scan_en switches between shift and capture
+within a test, driven 16 ns into the tester's 40 ns cycle like every input in
+shift. Its bound at the top is the rest of that cycle less the setup
+uncertainty, 40 - 16 - 0.25 = 23.75 ns, and the partition keeps a quarter of
+the cycle (10 ns) for its side, as it does for its ports in shift. scan_mode
+never changes during a test, so no path starts at it. It is still not held at
+0 in the flow, because the resets that pass around jd_reset_sync and the top's
+scan outputs are selected by scan_mode and would otherwise go untimed there.
 
 Flow settings
 -------------
@@ -225,8 +242,8 @@ variable             effect when set to 1
 ==================== ==========================================================
 clock_tree_built     clocks propagated, port delays from the mean arrival
 scan_controls_free   jd_top_func4 and jd_stage_func leave scan_en and scan_mode
-                     free, with an input delay of 0 and a bound of 8.0 ns, so
-                     that the flow repairs hold on the shift paths as well
+                     free, with an input delay of 0 and the exceptions given
+                     above, so that the flow repairs the shift paths as well
 skip_port_drivers    jd_stage.sdc sets no driving cell, for writing the
                      partition's timing views, which would otherwise count the
                      driver into every arc

@@ -82,9 +82,9 @@ scan_out       out   4
 Every port of the partition except the clocks, resets, stage_id, scan_en and
 scan_mode is registered inside the partition: an input is captured by a flop
 and an output is driven from a flop. stage_id is static and may feed logic
-directly. The one other exception is dn_ready, which drives only the load of a
-two-entry output skid (the dn_ flops and one spare word), one mux level behind
-the pin.
+directly. The one other exception is dn_ready, which drives only the load of
+a two-entry output skid (the ``dn_`` flops and one spare word), one mux level
+behind the pin.
 
 Word formats
 ------------

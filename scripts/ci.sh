@@ -8,7 +8,7 @@ cd "$(dirname "$0")/.."
 
 out=build/ci
 mkdir -p "$out"
-threads=${CI_THREADS:-8}
+threads=${CI_THREADS:-10}
 passed=0
 failed=0
 
@@ -40,13 +40,26 @@ step() {
   record "$name" $status
 }
 
-# bench, mutants, design and lock; signoff exits 0 on PARTIAL and OPEN
-step function_top signoff run signoff/jd_top.toml --only lock,design,bench,mutants -j "$threads" --out "$out/function_top"
-step function_stage signoff run signoff/jd_stage.toml --only lock,design,bench -j "$threads" --out "$out/function_stage"
+# bench, mutants, design and lock beside the flow; signoff exits 0 on PARTIAL and OPEN
+(
+  signoff run signoff/jd_top.toml --only lock,design,bench,mutants -j 4 --out "$out/function_top" \
+    > "$out/function_top.log" 2>&1
+  echo $? > "$out/function_top.status"
+  signoff run signoff/jd_stage.toml --only lock,design,bench -j 4 --out "$out/function_stage" \
+    > "$out/function_stage.log" 2>&1
+  echo $? > "$out/function_stage.status"
+) &
+function_checks=$!
 
 # the flow at full size, partition first
 step flow_stage make THREADS="$threads" final-stage views-stage
 step flow_top make THREADS="$threads" route-top
+
+wait $function_checks
+for name in function_top function_stage; do
+  tail -n 4 "$out/$name.log"
+  record $name "$(cat "$out/$name.status" 2>/dev/null || echo 1)"
+done
 
 # the flow gate on each level's routed checkpoint, and once on spoiled constraints
 gate() {
