@@ -81,8 +81,11 @@ module jd_top_word_fifo #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (head_load && (!ring_empty || push)) begin
+  // the head drives a stream's flags, which must not be unknown after reset
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head_data <= '0;
+    end else if (head_load && (!ring_empty || push)) begin
       head_data <= ring_empty ? push_data : ring_head;
     end
   end
