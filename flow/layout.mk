@@ -30,6 +30,13 @@ $(BUILD)/%/reports/3_place.png: $(BUILD)/%/3_place.odb flow/common.tcl flow/pict
 	$(call layout_env,$*) PICTURE_DEF=$(BUILD)/$*/3_place.def PICTURE=$@ PICTURE_WIDTH=1400 \
 	QT_QPA_PLATFORM=offscreen $(LAYOUT_GUI) flow/picture.tcl > $(BUILD)/$*/logs/picture.log 2>&1
 
+# the small picture of the placed top in the README
+runs/jd_top_placed.png: $(BUILD)/$(TOP)/3_place.odb flow/common.tcl flow/picture.tcl
+	@mkdir -p $(BUILD)/$(TOP)/logs
+	$(call layout_env,$(TOP)) PICTURE_DEF=$(BUILD)/$(TOP)/3_place.def PICTURE=$@ PICTURE_WIDTH=640 \
+	QT_QPA_PLATFORM=offscreen $(LAYOUT_GUI) flow/picture.tcl > $(BUILD)/$(TOP)/logs/readme_picture.log 2>&1
+	rm -f runs/jd_top_placed_grid.png
+
 # floorplan and scan targets on the placed levels
 check_floorplan = $(call layout_env,$(1)) CHECKPOINT=$(2) \
 	$(LAYOUT) -exit -no_init -threads $(LAYOUT_THREADS) -log $(BUILD)/$(1)/logs/check_floorplan.log \
