@@ -17,15 +17,15 @@ Pins
 ----
 
 All three streams stand on the south edge. From west to east the groups are
-smp_, est_ and sym_, each in the order of the neighbouring block's facing
+``smp_``, ``est_`` and ``sym_``, each in the order of the neighbouring block's facing
 edge, so that the wires run straight:
 
 ========= ============================================================
 group     order from west to east
 ========= ============================================================
-smp_      smp_valid, smp_ready, smp_last, smp_data[0] to smp_data[47]
-est_      est_valid, est_ready, est_last, est_data[0] to est_data[31]
-sym_      sym_valid, sym_ready, sym_last, sym_data[0] to sym_data[63]
+``smp_``      smp_valid, smp_ready, smp_last, smp_data[0] to smp_data[47]
+``est_``      est_valid, est_ready, est_last, est_data[0] to est_data[31]
+``sym_``      sym_valid, sym_ready, sym_last, sym_data[0] to sym_data[63]
 ========= ============================================================
 
 The clocks, resets, ring, power control and scan pins stand on the west edge.

@@ -103,7 +103,7 @@ symbol       64      word 11k + m: [15:0] yI[k][2m], [31:16] yQ[k][2m],
                      [47:32] yI[k][2m+1], [63:48] yQ[k][2m+1]
 ============ ======= ==============================================================
 
-Stage link words (up_ and dn_):
+Stage link words (``up_`` and ``dn_``):
 
 ===== ========= ====== ===========================================================
 kind  name      count  fields
@@ -270,7 +270,7 @@ residual bank                  The stage's pass engine, the link input and the c
                                output share one port. The pass engine has priority;
                                writes from the link wait in a FIFO and the link's ready
                                falls when it is full. No read of a row is issued while
-                               a write to it is in flight (asserted by the testbench).
+                               a write to it is in flight (asserted in the RTL).
 response half                  A field's responses are written only into the half of
                                its parity, which the stage finished two fields before.
                                The header of a field waits until that half and the

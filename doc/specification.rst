@@ -264,9 +264,9 @@ regeneration, cycle 3 saturates and cycle 4 writes. The regeneration sums of
 an offset pair are complete after its 16 codes, and the write-back of one pair
 overlaps the accumulation of the next, so the sums are double-buffered. The
 matched filter of window p-1 reads chips 16p to 16p+14 at offset pairs 8 to
-15, at least 100 cycles after pass p wrote them at pairs 0 to 7. The
-testbench asserts that no read of a residual address is issued while a write
-to it is in flight.
+15, at least 100 cycles after pass p wrote them at pairs 0 to 7. An
+assertion in the stage's update pipeline checks, in every testbench run, that
+no read of a residual address is issued while a write to it is in flight.
 
 Stage internals
 ~~~~~~~~~~~~~~~
@@ -367,7 +367,7 @@ Test
 
 Every flop is a scan flop. Chains are grouped by clock domain and stitched by
 placement at each level: chains 0 to 2 on clk and chain 3 on ring_clk. A
-partition's scan_in pins stand with its up_ pins and its scan_out pins with its
-dn_ pins, so the top's chains run through all four stages in order. No chain
+partition's scan_in pins stand with its ``up_`` pins and its scan_out pins with its
+``dn_`` pins, so the top's chains run through all four stages in order. No chain
 ends on a synchronizer's first stage. Clock gates are ``sg13g2_slgcp_1``
 behind ``jd_clock_gate``, with the test enable on scan_en.
