@@ -7,12 +7,14 @@ SRAMs stand in a band along the south edge. The partition routes on Metal1 to
 TopMetal1 and the top on Metal1 to TopMetal2. Every size below is computed by
 the floorplan scripts from the synthesized netlist of each level, so the
 figures follow the RTL. The figures given here come from the netlists of
-36,303 cells (7,827 registers) in the partition and 39,936 cells (9,081
+36,303 cells (7,827 registers) in the partition and 39,955 cells (9,081
 registers) in the top.
 
 Utilization is the area of the standard cells over the core area that the
 macros and their keep-outs leave free. Plain flops are counted at the size of
-their scan twins, which replace them before the power grid is built.
+their scan twins, which replace them before the power grid is built. The top
+keeps its channels and north margin out, so its utilization is that of the
+band.
 
 Partition floorplan
 -------------------
@@ -29,11 +31,12 @@ logic. The row next to the pins is kept free for pin access, and a keep-out of
 
 The core is sized from the cell area at 63%. It is then made taller than the
 column, one row at a time, until four partitions with the top's 30 um channels
-and a band of 700 um make a die of 1.3:1. The rows gained are shared out among
+and a band of 610 um make a die of 1.3:1. The rows gained are shared out among
 the four pin channels, because cells north of the column could reach the
-channels only around the macros. The band height holds the top's cells, its
-three SRAM stacks and the traffic that passes above them to the hub. At 600 um
-the top's global route overflowed.
+channels only around the macros. The band of 610 um is the one that holds the
+top's cells at 62%. A taller band makes the partition wider and the die larger
+at the same aspect, and leaves the top below its utilization, which is why a
+band of 700 um gave the top only 46%.
 
 ============================================ ======================
 figure                                       value
@@ -41,9 +44,9 @@ figure                                       value
 cell area with scan flops                    769,284 um2
 free core area needed at 63%                 1,221,100 um2
 macro column with twelve-row channels        808.92 um
-pin channel                                  24 rows (90.72 um)
-core                                         1,762.08 x 982.80 um
-die                                          1,782.24 x 1,005.48 um
+pin channels                                 24 to 25 rows (90.72 to 94.50 um)
+core                                         1,728.96 x 1,001.70 um
+die                                          1,749.12 x 1,024.38 um
 core margin                                  10.08 um (x), 11.34 um (y)
 ============================================ ======================
 
@@ -65,9 +68,9 @@ east    middle, centred              clk, rst_n, ring_clk, ring_rst_n, scan_en,
                                      scan_mode, stage_id[0] to [2], from south to north
 ======= ============================ ===================================================
 
-Each dn_ pin stands at the same x as its up_ pin. Two partitions in the same
-orientation, one above the other, therefore face each other pin for pin across
-the row channel, and a partition turned by R180 keeps that property.
+Each ``dn_`` pin stands at the same x as its ``up_`` pin. Two partitions in the
+same orientation, one above the other, therefore face each other pin for pin
+across the row channel, and a partition turned by R180 keeps that property.
 
 Top floorplan
 -------------
@@ -94,38 +97,67 @@ of stage 3 nests the wires without crossings. The clamp of stage 3's up_ready
 of the central channel. The right column, with the row channel between its two
 partitions, is the area of the domain PD_SW and holds no top cells.
 
-The band holds the seven SRAMs in three stacks, each macro in R0 with a
-twelve-row pin channel below it.
+The band holds the seven SRAMs, each in R0 with its pins on its south edge and
+a pin channel of twelve rows below it. They stand side by side in tiers, so
+that every pin channel opens onto the band's logic. An SRAM standing on
+another closes the channel between them except at its ends, and every signal
+of the upper SRAM must then run sideways through it. The output SRAMs are the
+one exception, since their traffic is the tap and the ``sym_`` stream alone.
 
-============= ============================= =====================================
-stack         macros, from south to north   place
-============= ============================= =====================================
-input         u_input0, u_input1            flush with the west core edge, by the
-                                            smp_ pins
-second        u_estimates, u_resp0, u_resp1 one plain channel (29.76 um) east of
-                                            the input stack, by the est_ pins
-output        u_output0, u_output1          flush with the east core edge, by the
-                                            sym_ pins
-============= ============================= =====================================
+============= ====================== ==============================================
+group         SRAMs                  place
+============= ====================== ==============================================
+input tier    u_input0, u_input1     south edge, from the west core edge, by the
+                                     ``smp_`` pins
+estimates     u_estimates            under stage 1, its east end in line with that
+                                     of the input tier
+response tier u_resp0, u_resp1       under stage 4, flush with the east core edge
+output stack  u_output0, u_output1   east end, one plain channel (29.76 um) from
+              (south to north)       the east core edge, by the ``sym_`` pins
+============= ====================== ==============================================
 
-The hub spans stage 1's up_ pins and stage 4's dn_ pins at the foot of the
-central channel and holds no SRAM. Where the second stack would reach into the
-hub, the partitions move east and the die widens on the west. The die also
-widens until the band holds the tallest stack and the top's cells at 62% at
-most.
+The matched filter, the largest block of the top, reads both response SRAMs
+and the input SRAMs. It stands between the response tier and the hub, in an
+area as high as the band. The channel under u_output0 is 24 rows high,
+because it also holds the output buffer between the SRAM pins and the
+``sym_`` pins. The plain channel east of the output stack joins the channel
+between its SRAMs to the one below them.
+
+The hub spans stage 1's ``up_`` pins and stage 4's ``dn_`` pins at the foot of
+the central channel and holds no SRAM. The input tier and the estimates stand
+west of it and the response tier east of it, each at least one plain channel
+away. Where the input tier would reach into the hub, the partitions move east.
+The die widens on the west until the band holds the tiers and the top's cells
+at 62% at most.
+
+The channels and the north margin are kept out for the top's cells, which a
+full band would otherwise spread there, far from their SRAMs and the hub.
+Three spots stay open:
+
+- the east end of the row channel between stages 1 and 2, from one plain
+  channel west of the hub to the central channel,
+- the north margin over the hub, one plain channel wider on each side,
+- the always-on rows of the clamp at the north end of the central channel.
+
+Placement repair puts buffers on the links between partitions. A buffer that
+finds no room next to its link is legalized into the band, and the link then
+runs down the central channel and back. The taps of stages 2 and 4 meet at
+the die's centre, so the placer puts the tap bypass into the first spot too.
 
 ============================================ ======================
 figure                                       value
 ============================================ ======================
-top cell area with scan flops                869,012 um2
-die                                          3,614.40 x 2,778.30 um
-aspect                                       1.301
-band height                                  691.74 um
-hub                                          1,706.73 to 1,907.67 um
-utilization at the floorplan                 46.0%
+top cell area with scan flops                868,051 um2
+die                                          3,567.36 x 2,740.50 um
+aspect                                       1.302
+band height                                  616.14 um
+west strip                                   19.20 um
+hub                                          1,692.81 to 1,893.75 um
+free band area                               1,410,123 um2
+utilization at the floorplan                 61.6%
 ============================================ ======================
 
-The three streams stand on the south edge, each centred under its stack on
+The three streams stand on the south edge, each centred under its SRAMs on
 Metal4 at 0.96 um, in the order given in :doc:`integration`. The clocks,
 resets, ring, power control and scan pins stand on the west edge within the
 band, on Metal3 at 0.84 um, from south to north: clk, rst_n, ring_clk,

@@ -44,9 +44,10 @@ set utilization 0.63
 set area [cell_area]
 set least_width [grid_up [expr {$column_width + [llength $input_pins] * $edge_pitch + $pin_end_offset}] $site_width]
 
-# The band's height holds the top's cells at 62%, its SRAM stacks and the
-# traffic over them to the hub; at 600 um the top's global route overflowed.
-set band_height 700.0
+# A band of 610 um holds the top's cells at 62% beside its SRAMs, with the
+# channels kept free of them. A taller band makes the partition wider and the
+# die larger, and leaves the top below its utilization.
+set band_height 610.0
 set top_channel_x [grid_down 30.0 $site_width]
 set top_channel_y [grid_down 30.0 $row_height]
 set aspect 1.3

@@ -36,45 +36,51 @@ proc pin_span {master pattern} {
   return [list $low $high]
 }
 
-# band stacks, listed from south to north
-set input_stack [instances_of RM_IHPSG13_1P_512x64_c2_bm_bist]
-set second_stack [instances_of RM_IHPSG13_1P_256x32_c2_bm_bist]
+# band SRAMs
+# Every SRAM has its pins on its south edge and a channel of rows below it for
+# the flops at its pins. The SRAMs stand side by side in tiers, so that each
+# channel opens onto the band's logic. Only the two output SRAMs, whose traffic
+# is small, stand one above the other.
+set input_tier [instances_of RM_IHPSG13_1P_512x64_c2_bm_bist]
+set estimates [instances_of RM_IHPSG13_1P_256x32_c2_bm_bist]
+set response_tier {}
 set output_stack {}
 foreach macro [instances_of RM_IHPSG13_1P_256x64_c2_bm_bist] {
   if {[string match *resp* [$macro getName]]} {
-    lappend second_stack $macro
+    lappend response_tier $macro
   } else {
     lappend output_stack $macro
   }
 }
-# Each SRAM has a channel of rows below it for the flops at its pins. The
-# stacks stay short, so that the buses to the hub pass above them.
 set channel_rows 12
+# The channel under the output stack also holds the output buffer between the
+# SRAMs' pins and the sym_ pins below, so it is twice as high.
+set output_channel_rows [list 24 12]
 set keep_out_south $row_height
 set keep_out_east [expr {21 * $site_width}]
 
-proc stack_height {stack} {
-  global channel_rows row_height
+proc tier_width {tier} {
+  global keep_out_east
+  set width 0.0
+  foreach macro $tier {
+    set width [expr {$width + [lindex [master_size $macro] 0] + $keep_out_east}]
+  }
+  return $width
+}
+
+proc tier_height {tier} {
+  global row_height
   set height 0.0
-  foreach macro $stack {
-    lassign [master_size $macro] width macro_height
-    set height [expr {$height + $channel_rows * $row_height + [grid_up $macro_height $row_height]}]
+  foreach macro $tier {
+    set height [expr {max($height, [grid_up [lindex [master_size $macro] 1] $row_height])}]
   }
   return $height
 }
 
-proc stack_width {stack} {
-  set widest 0.0
-  foreach macro $stack {
-    set widest [expr {max($widest, [lindex [master_size $macro] 0])}]
-  }
-  return $widest
-}
-
-proc stack_blocked_area {stack} {
+proc blocked_area {macros} {
   global keep_out_south keep_out_east row_height
   set area 0.0
-  foreach macro $stack {
+  foreach macro $macros {
     lassign [master_size $macro] width height
     set area [expr {$area + ($width + $keep_out_east) * ([grid_up $height $row_height] + $keep_out_south)}]
   }
@@ -82,31 +88,46 @@ proc stack_blocked_area {stack} {
 }
 
 # The hub at the central channel's foot spans stage 1's input group and stage
-# 4's output group, which faces down after the R180 turn. The input stack and
-# the second stack stand west of it, one plain channel apart, so the left
-# column moves east as far as the hub needs.
+# 4's output group, which faces down after the R180 turn. The input tier and
+# the estimates stand west of it and the response tier and the output stack
+# east of it, each at least one plain channel away, so the left column moves
+# east as far as the input tier needs.
 lassign [pin_span $stage up_*] input_low input_high
 lassign [pin_span $stage dn_*] output_low output_high
-set second_x [grid_up [expr {$margin_x + [stack_width $input_stack] + $keep_out_east + $channel_x}] $site_width]
-set second_east [expr {$second_x + [stack_width $second_stack] + $keep_out_east}]
-set left_x [grid_up [expr {max($margin_x, $second_east + $channel_x - $input_low)}] $site_width]
+set west_end [expr {$margin_x + [tier_width $input_tier]}]
+set east_width [tier_width $response_tier]
+set left_x [grid_up [expr {max($margin_x, $west_end + $channel_x - $input_low)}] $site_width]
 set right_x [expr {$left_x + $stage_width + $channel_x}]
 set hub_west [expr {$left_x + $input_low}]
 set hub_east [expr {$right_x + $stage_width - $output_low}]
 
+# The west side holds the input tier at the south edge, by the smp_ pins, and
+# the estimates under stage 1 beside the hub. The east side holds the response
+# tier under stage 4 and the output stack at its east end, so the matched
+# filter between the response tier and the hub has an area as high as the
+# band.
+set output_height 0.0
+foreach macro $output_stack rows $output_channel_rows {
+  set output_height [expr {$output_height + $rows * $row_height + [tier_height $macro]}]
+}
+set tallest [expr {max(
+  [tier_height $input_tier] + [tier_height $estimates] + 2 * $channel_rows * $row_height,
+  [tier_height $response_tier] + $channel_rows * $row_height + $output_height)
+  + $keep_out_south}]
+
 # die at 1.3:1, widened west of the partitions until the band holds the
-# stacks and the top's cells at the target utilization
+# tiers and the top's cells at the target utilization
+# The channels and the north margin are kept out, so the free area is the
+# band's alone.
 set area [cell_area]
-set tallest [expr {max([stack_height $input_stack], [stack_height $second_stack], [stack_height $output_stack])}]
-set stage_block [expr {($stage_width + 2 * $stage_keep_out) * ($stage_height + 2 * $stage_keep_out)}]
-set sram_block [expr {[stack_blocked_area $input_stack] + [stack_blocked_area $second_stack] + [stack_blocked_area $output_stack]}]
+set sram_block [blocked_area [concat $input_tier $estimates $response_tier $output_stack]]
 set core_width [expr {$right_x + $stage_width - $margin_x}]
 set widened 0.0
 while {1} {
   set die_width [expr {$core_width + 2 * $margin_x}]
   set core_height [grid_down [expr {$die_width / $aspect - 2 * $margin_y}] $row_height]
   set band_height [grid_down [expr {$core_height - 2 * $stage_height - 2 * $channel_y}] $row_height]
-  set free_area [expr {$core_width * $core_height - 4 * $stage_block - $sram_block}]
+  set free_area [expr {$core_width * ($band_height - $stage_keep_out) - $sram_block}]
   if {$band_height >= $tallest + $stage_keep_out && $area <= $utilization * $free_area} {
     break
   }
@@ -118,10 +139,10 @@ foreach name {left_x right_x hub_west hub_east} {
   set $name [expr {[set $name] + $widened}]
 }
 
-# the output stack stands flush with the east edge, clear of the hub
-set output_x [grid_down [expr {$margin_x + $core_width - [stack_width $output_stack] - $site_width}] $site_width]
-if {$output_x < $hub_east + $channel_x} {
-  error "the output stack at $output_x um reaches into the hub, which ends at $hub_east um"
+# the response tier stands flush with the east edge, clear of the hub
+set east_x [grid_down [expr {$margin_x + $core_width - $east_width + $keep_out_east - $site_width}] $site_width]
+if {$east_x < $hub_east + $channel_x} {
+  error "the response tier at $east_x um reaches into the hub, which ends at $hub_east um"
 }
 
 initialize_floorplan -site CoreSite \
@@ -174,18 +195,29 @@ foreach domain [$block getPowerDomains] {
   keep_out [microns $x0] [microns $y0] [microns $x1] [microns $y1]
 }
 
-# band stacks, pins facing south to their channels
-foreach {stack x} [list $input_stack $margin_x $second_stack $second_x $output_stack $output_x] {
-  set y $margin_y
-  foreach macro $stack {
-    lassign [master_size $macro] width height
-    set y [expr {$y + $channel_rows * $row_height}]
+# band SRAMs, pins facing south
+proc place_tier {tier x y} {
+  global keep_out_south keep_out_east row_height
+  foreach macro $tier {
+    set height [grid_up [lindex [master_size $macro] 1] $row_height]
     place_macro -macro_name [$macro getName] -location [list $x $y] -orientation R0
-    set top [expr {$y + [grid_up $height $row_height]}]
     set box [$macro getBBox]
-    keep_out [microns [$box xMin]] [expr {$y - $keep_out_south}] [expr {[microns [$box xMax]] + $keep_out_east}] $top
-    set y $top
+    keep_out [microns [$box xMin]] [expr {$y - $keep_out_south}] [expr {[microns [$box xMax]] + $keep_out_east}] [expr {$y + $height}]
+    set x [expr {[microns [$box xMax]] + $keep_out_east}]
   }
+}
+set estimates_x [grid_down [expr {$west_end - [tier_width $estimates]}] $site_width]
+place_tier $input_tier $margin_x [expr {$margin_y + $channel_rows * $row_height}]
+place_tier $estimates $estimates_x [expr {$lower_y - $stage_keep_out - [tier_height $estimates]}]
+place_tier $response_tier $east_x [expr {$lower_y - $stage_keep_out - [tier_height $response_tier]}]
+# A plain channel east of the output stack joins the channel between its SRAMs
+# to the one below them.
+set x [grid_down [expr {$margin_x + $core_width - $channel_x - [tier_width [lindex $output_stack 0]]}] $site_width]
+set y $margin_y
+foreach macro $output_stack rows $output_channel_rows {
+  set y [expr {$y + $rows * $row_height}]
+  place_tier $macro $x $y
+  set y [expr {$y + [tier_height $macro]}]
 }
 cut_rows -row_min_width 20
 
@@ -207,17 +239,45 @@ foreach inst [$block getInsts] {
   }
 }
 
-# streams on the south edge, each under its stack
+# The channels and the north margin take no top logic, which would otherwise
+# spread there from a full band, far from its SRAMs and the hub. Three spots
+# stay open: the east end of the row channel between stages 1 and 2, the north
+# margin over the hub, and the always-on rows of the clamp. The links between
+# partitions get buffers at placement, and a buffer that finds no room by its
+# link is legalized into the band and pulls the link down the central channel.
+set core [$block getCoreArea]
+set core_west [microns [$core xMin]]
+set core_east [microns [$core xMax]]
+set core_north [microns [$core yMax]]
+set link_west [expr {$hub_west - $channel_x}]
+set link_east [expr {$hub_east + $channel_x}]
+set row_east [expr {$left_x + $stage_width}]
+set row_south [expr {$lower_y + $stage_height + $stage_keep_out}]
+set row_north [expr {$upper_y - $stage_keep_out}]
+set clamp_west [expr {$left_x + $stage_width + $stage_keep_out}]
+set clamp_east [expr {$right_x - $stage_keep_out}]
+set clamp_south [expr {$clamp_y - $row_height}]
+set margin_south [expr {$upper_y + $stage_height + $stage_keep_out}]
+keep_out $core_west [expr {$lower_y - $stage_keep_out}] $core_east $row_south
+keep_out $core_west $row_south $link_west $row_north
+keep_out $row_east $row_south $core_east $row_north
+keep_out $core_west $row_north $core_east $clamp_south
+keep_out $core_west $clamp_south $clamp_west $margin_south
+keep_out $clamp_east $clamp_south $core_east $margin_south
+keep_out $core_west $margin_south $link_west $core_north
+keep_out $link_east $margin_south $core_east $core_north
+
+# streams on the south edge, each centred under its SRAMs
 set edge_pitch 0.96
 set side_pitch 0.84
-foreach {patterns stack} [list \
-    {smp_valid smp_ready smp_last smp_data*} $input_stack \
-    {est_valid est_ready est_last est_data*} $second_stack \
+foreach {patterns tier} [list \
+    {smp_valid smp_ready smp_last smp_data*} $input_tier \
+    {est_valid est_ready est_last est_data*} $estimates \
     {sym_valid sym_ready sym_last sym_data*} $output_stack] {
   set names [ports_named $patterns]
-  set box [[lindex $stack 0] getBBox]
-  set centre [expr {([microns [$box xMin]] + [microns [$box xMax]]) / 2}]
-  set start [grid_down [expr {$centre - [llength $names] * $edge_pitch / 2}] $site_width]
+  set west [microns [[[lindex $tier 0] getBBox] xMin]]
+  set east [microns [[[lindex $tier end] getBBox] xMax]]
+  set start [grid_down [expr {($west + $east) / 2 - [llength $names] * $edge_pitch / 2}] $site_width]
   place_pin_row $names south $start 1 $edge_pitch Metal4
 }
 
@@ -232,7 +292,7 @@ puts $report [format "core %.2f x %.2f um, band %.2f um high" $core_width $core_
 puts $report [format "partition %.2f x %.2f um, channels %.2f um across and %.2f um between rows" \
   $stage_width $stage_height $channel_x $channel_y]
 puts $report [format "hub %.2f to %.2f um, west strip widened by %.2f um" $hub_west $hub_east $widened]
-puts $report [format "cell area %.0f um2 with scan flops, free core %.0f um2, utilization %.1f%%" \
+puts $report [format "cell area %.0f um2 with scan flops, free band %.0f um2, utilization %.1f%%" \
   $area $free_area [expr {100 * $area / $free_area}]]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
