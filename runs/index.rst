@@ -19,9 +19,23 @@ bench-1     2c52da0  jd_top   RTL bench          -            -       -      -  
 mutants-1   f869a34  jd_top   mutants            -            -       -      -            -            -                          (24 of 30, control met)
 placed-1    9802d24  jd_stage placement          -0.042       -0.055  -      -            -            die 1,784.64 x 1,009.26 um placed_timing.rst
 placed-1    9802d24  jd_top   placement          -0.162       -0.162  -      -            -            die 3,619.20 x 2,782.08 um placed_timing.rst
+util-1      b93c6af  jd_stage route              +0.41        0       +0.14  -            0            die 1,749.12 x 1,024.38 um top_utilization.rst
+util-1      b93c6af  jd_top   tree, global route -1.24 clk    -       +0.11  0 / 0        -            die 3,567.36 x 2,740.50 um top_utilization.rst
+ci-3        b93c6af  jd_stage route, extracted   -0.45        -8.29   +0.17  -            0            die 1,751.52 x 1,028.16 um (CI trial, below)
+ci-3        b93c6af  jd_top   route              -1.90 est.   -3.79   +0.14  0            4            die 3,586.56 x 2,755.62 um (CI trial, below)
 =========== ======== ======== ================== ============ ======= ====== ============ ============ ========================== =======================
 
 The placed figures of placed-1 are the worst of func4, func2 and shift. In
 shift the partition has +2.42 ns and the top +0.37 ns. The routed partition of
 placed-1 missed by 0.41 ns after extraction, on paths the run did not touch
 (for example stage_id[1] to ``u_decision.weight[4]``); that is open.
+
+ci-3 is a run of ``bash .ci/run`` from a fresh clone of commit b93c6af with
+ten threads. It took 21 minutes. Placed WNS in func4, func2 and shift,
+measured with ``scripts/report_modes.tcl`` on its checkpoints: partition
++0.201, +0.201 and +3.656 ns, top +0.165, +0.165 and -0.019 ns. The top's
+placed utilization by the floorplan check is 65%, and its floorplan 61.5%.
+The flow gate on the routed top found 3 supply nets in more than one piece,
+4 router violations and -7.22 ns with placement estimates (rst_n into the
+stages' resets and the taps into the tap bypass); these stand in
+signoff/pending. Mutants caught 25 of 30.
