@@ -14,8 +14,10 @@ The design is **not signed off**. Both levels are placed at full size on a
 designed floorplan and routed by the flow, and the testbench passes on the
 RTL. The sign-off command has not yet run on a routed layout. Every open item
 stands in `signoff/pending` and in the table below. CI (`bash .ci/run`) takes
-about 21 minutes and ran 28 checks on commit b93c6af, of which the five in
-`signoff/pending` fail.
+about 21 minutes. On commit b93c6af it ran 28 checks: 23 passed, 4 failed as
+listed in `signoff/pending`, and 1 (four router violations at the top) failed
+and has been listed since. The bench check passed with the mutation score
+open.
 
 ## Targets and results
 
