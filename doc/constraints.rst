@@ -33,7 +33,7 @@ The clocks are ideal until the clock tree is built. The flow then sets the
 Tcl variable ``clock_tree_built`` to 1 and reads the file again before timing
 repair. From then on the clocks are propagated, and every port delay counts
 from the register whose clock arrives nearest the mean arrival of its clock
-(``at_mean_arrival`` of the sign-off helper), so that a budget does not
+(``at_mean_arrival`` from the sign-off command's SDC procedures), so that a budget does not
 depend on the insertion delay of the tree.
 
 Fan-out is limited to 8, as the kit's Liberty requires, and transitions to
