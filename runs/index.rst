@@ -39,3 +39,7 @@ The flow gate on the routed top found 3 supply nets in more than one piece,
 4 router violations and -7.22 ns with placement estimates (rst_n into the
 stages' resets and the taps into the tap bypass); these stand in
 signoff/pending. Mutants caught 25 of 30.
+
+ci-4 repeated the CI entry point from a fresh clone of commit ef63e8f, which
+changes only documents and the pending list. Every layout figure came out as
+in ci-3, and the run closed with 28 passed, 0 failed in 23 minutes.

@@ -14,10 +14,11 @@ The design is **not signed off**. Both levels are placed at full size on a
 designed floorplan and routed by the flow, and the testbench passes on the
 RTL. The sign-off command has not yet run on a routed layout. Every open item
 stands in `signoff/pending` and in the table below. CI (`bash .ci/run`) takes
-about 21 minutes. On commit b93c6af it ran 28 checks: 23 passed, 4 failed as
-listed in `signoff/pending`, and 1 (four router violations at the top) failed
-and has been listed since. The bench check passed with the mutation score
-open.
+about 23 minutes. From a fresh clone of commit ef63e8f it closed with
+"28 passed, 0 failed": 23 checks passed outright, and the bench check's
+mutation score and four flow-gate items at the top failed as listed in
+`signoff/pending`. The layout figures are those of commit b93c6af, which the
+later commits leave unchanged.
 
 ## Targets and results
 
