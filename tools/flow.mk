@@ -7,6 +7,9 @@ SYNTH_EFFORT := medium
 SYNTH_LATE_DERATE := 1.10
 SDC_HELPER_DIR := /opt/signoff
 
+# the router's own repair of a routed database, sourced by flow/eco.tcl
+ROUTED_REPAIR := tools/hooks/routed_repair.tcl
+
 # The sources are copied first, so that the reference of the equivalence
 # check reads the same text as synthesis while the RTL is being edited.
 rtl_copy = $(addprefix $(BUILD)/$(1)/synth/rtl/,$(notdir $(RTL_$(1))))
@@ -43,6 +46,7 @@ define run_layout
 	SDC=$(LAYOUT_SDC_$(1)) \
 	STAGE_VIEWS=$(BUILD)/$(STAGE)/views \
 	THREADS=$(THREADS) \
+	ROUTED_REPAIR=$(ROUTED_REPAIR) \
 	$(4) \
 	$(PNR_EXE) -exit -no_init -threads $(THREADS) -log $(BUILD)/$(1)/logs/$(3).log $(2)
 endef
