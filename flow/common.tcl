@@ -24,19 +24,32 @@ array set sram_corner {
   typ  typ_1p20V_25C
   fast fast_1p32V_m55C
 }
-set corner slow
+# Layout steps time setup and hold at the slow and fast corners together. A
+# timing view is written in a session with its own corner alone, or it would
+# take the slow corner's clock-to-output.
+set corners {slow fast}
 if {[info exists ::env(CORNER)]} {
-  set corner $::env(CORNER)
+  set corners [list $::env(CORNER)]
 }
+set corner [lindex $corners 0]
 
 proc read_libraries {} {
-  global kit sram_masters cell_corner sram_corner corner level
-  read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_corner($corner).lib
-  foreach master $sram_masters {
-    read_liberty $kit/sg13g2_sram/lib/${master}_$sram_corner($corner).lib
+  global kit sram_masters cell_corner sram_corner corners level
+  if {[llength $corners] > 1} {
+    define_corners {*}$corners
   }
-  if {$level eq "jd_top"} {
-    read_liberty $::env(STAGE_VIEWS)/jd_stage_$corner.lib
+  foreach name $corners {
+    set scene {}
+    if {[llength $corners] > 1} {
+      set scene [list -corner $name]
+    }
+    read_liberty {*}$scene $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_corner($name).lib
+    foreach master $sram_masters {
+      read_liberty {*}$scene $kit/sg13g2_sram/lib/${master}_$sram_corner($name).lib
+    }
+    if {$level eq "jd_top"} {
+      read_liberty {*}$scene $::env(STAGE_VIEWS)/jd_stage_$name.lib
+    }
   }
 }
 

@@ -1,7 +1,7 @@
 source [file dirname [info script]]/common.tcl
 
 set ::clock_tree_built 1
-open_design $results/5_route.odb
+open_design $results/5_eco.odb
 
 # hand-off, written ahead of the extraction, which drops the router's patches
 file mkdir $results/final
@@ -11,8 +11,8 @@ write_verilog $results/final/$level.v
 
 # extracted wires
 extract_parasitics -ext_model_file [extraction_rules_file]
-write_spef $results/final/${level}_$corner.spef
-read_spef $results/final/${level}_$corner.spef
+write_spef $results/final/$level.spef
+read_spef $results/final/$level.spef
 
 # checks on the routed database
 check_placement -verbose

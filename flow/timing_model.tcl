@@ -11,6 +11,11 @@ file mkdir $results/views
 if {[[[ord::get_db_block] findNet clk] getWire] ne "NULL"} {
   set ::clock_tree_built 1
   read_sdc $::env(SDC)
+  # The view is the functional one, with scan_mode low. Left free, it would
+  # give rst_n the path around jd_reset_sync to every flop, which the top's
+  # functional modes never see. That path is timed in the partition's own
+  # shift mode.
+  set_case_analysis 0 [get_ports scan_mode]
   extract_parasitics -ext_model_file [extraction_rules_file]
   write_spef $results/views/${level}_$corner.spef
   read_spef $results/views/${level}_$corner.spef

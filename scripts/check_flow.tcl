@@ -76,7 +76,8 @@ foreach net [[ord::get_db_block] getNets] {
 verdict unconnected_supplies $bad_supplies [expr {$bad_supplies == 0}]
 
 # after routing: unrouted nets and the router's violations
-if {[string match "*_route" $stage] || [string match "*_final" $stage]} {
+set routed [expr {[string match "*_route" $stage] || [string match "*_eco" $stage] || [string match "*_final" $stage]}]
+if {$routed} {
   set unrouted 0
   foreach net [[ord::get_db_block] getNets] {
     if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
@@ -91,7 +92,7 @@ if {[string match "*_route" $stage] || [string match "*_final" $stage]} {
   }
   verdict unrouted_nets $unrouted [expr {$unrouted == 0}]
 
-  set drc_report $reports/5_route_drc.rpt
+  set drc_report $reports/${stage}_drc.rpt
   if {[file exists $drc_report]} {
     set handle [open $drc_report]
     set violations [regexp -all -line {^violation type} [read $handle]]
@@ -103,10 +104,16 @@ if {[string match "*_route" $stage] || [string match "*_final" $stage]} {
   }
 }
 
-# slack at the slow corner of this mode, from placement estimates at every
-# stage; the extracted figure is sign-off's
-set_wire_values
-estimate_parasitics -placement
+# slack of this mode at both corners, from extracted wires once routed and
+# from placement estimates before
+if {$routed} {
+  extract_parasitics -ext_model_file [extraction_rules_file]
+  write_spef $reports/check_flow.spef
+  read_spef $reports/check_flow.spef
+} else {
+  set_wire_values
+  estimate_parasitics -placement
+}
 set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
 verdict setup_slack_ns [format %.3f $setup] [expr {$setup >= 0.0}]
 

@@ -53,7 +53,7 @@ function_checks=$!
 
 # the flow at full size, partition first
 step flow_stage make THREADS="$threads" final-stage views-stage
-step flow_top make THREADS="$threads" route-top
+step flow_top make THREADS="$threads" eco-top
 
 wait $function_checks
 for name in function_top function_stage; do
@@ -84,7 +84,7 @@ gate() {
 # a level that stops short of routing is judged on its last checkpoint
 deepest() {
   local checkpoint
-  for checkpoint in 5_route 4_cts 3_place; do
+  for checkpoint in 5_eco 5_route 4_cts 3_place; do
     if [ -f "build/$1/$checkpoint.odb" ]; then
       echo "build/$1/$checkpoint.odb"
       return
