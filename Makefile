@@ -31,6 +31,9 @@ SYNTH_SDC_$(STAGE) := constraints/jd_stage_func.sdc
 SYNTH_SDC_$(TOP) := constraints/jd_top_func4.sdc
 LAYOUT_SDC_$(STAGE) := $(SYNTH_SDC_$(STAGE))
 LAYOUT_SDC_$(TOP) := $(SYNTH_SDC_$(TOP))
+# the mode files source these
+SDC_BASE_$(STAGE) := constraints/jd_stage.sdc
+SDC_BASE_$(TOP) := constraints/jd_top.sdc
 
 # synthesis inputs
 # The top is synthesized against a timing stub of the partition that the
@@ -61,7 +64,7 @@ $(BUILD)/$(TOP)/synth/$(TOP).v: $(RTL_$(TOP)) $(SYNTH_SDC_$(TOP)) $(STAGE_STUB_L
 # A level's own script (flow/jd_top_floorplan.tcl) wins over the shared one.
 layout_script = $(firstword $(wildcard flow/$(1)_$(2).tcl) flow/$(2).tcl)
 define step
-$(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(3) $(call layout_script,$(1),$(4)) $(LAYOUT_SDC_$(1)) $(6)
+$(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(3) $(call layout_script,$(1),$(4)) $(LAYOUT_SDC_$(1)) $(SDC_BASE_$(1)) $(6)
 	$$(call run_layout,$(1),$(call layout_script,$(1),$(4)),$(2))
 $(if $(5),$(5): $(BUILD)/$(1)/$(2).odb ;)
 endef
@@ -80,7 +83,8 @@ $(eval $(call step,$(1),2_pdn,1_floorplan.odb,pdn,,$(SCAN_REPLACE)))
 $(eval $(call step,$(1),3_place,2_pdn.odb,place,,$(SCAN_STITCH)))
 $(eval $(call step,$(1),4_cts,3_place.odb,cts))
 $(eval $(call step,$(1),5_route,4_cts.odb,route))
-$(eval $(call step,$(1),6_final,5_route.odb,final,$(call final,$(1))))
+$(eval $(call step,$(1),5_eco,5_route.odb,eco,,$(ROUTED_REPAIR)))
+$(eval $(call step,$(1),6_final,5_eco.odb,final,$(call final,$(1))))
 endef
 $(call layout_rules,$(STAGE))
 $(call layout_rules,$(TOP),$(call views,$(STAGE)))
@@ -96,13 +100,14 @@ $(foreach level,$(LEVELS),$(eval $(call view_rules,$(level))))
 
 # targets by level and stage
 define stage_targets
-.PHONY: synth-$(2) floorplan-$(2) pdn-$(2) place-$(2) cts-$(2) route-$(2) final-$(2) views-$(2)
+.PHONY: synth-$(2) floorplan-$(2) pdn-$(2) place-$(2) cts-$(2) route-$(2) eco-$(2) final-$(2) views-$(2)
 synth-$(2): $(BUILD)/$(1)/synth/$(1).v
 floorplan-$(2): $(BUILD)/$(1)/1_floorplan.odb
 pdn-$(2): $(BUILD)/$(1)/2_pdn.odb
 place-$(2): $(BUILD)/$(1)/3_place.odb
 cts-$(2): $(BUILD)/$(1)/4_cts.odb
 route-$(2): $(BUILD)/$(1)/5_route.odb
+eco-$(2): $(BUILD)/$(1)/5_eco.odb
 final-$(2): $(call final,$(1))
 views-$(2): $(call views,$(1))
 endef
@@ -114,19 +119,67 @@ all: views-stage final-top views-top
 synth: synth-stage synth-top
 
 # checks
-.PHONY: equivalence-stage equivalence-top equivalence-final-stage signoff signoff-stage signoff-top
+.PHONY: equivalence-stage equivalence-top equivalence-final-stage equivalence-final-top signoff signoff-stage signoff-top
 equivalence-stage: $(BUILD)/$(STAGE)/synth/$(STAGE).v
 	$(call prove_equal,$(STAGE),$<,synth)
 equivalence-top: $(BUILD)/$(TOP)/synth/$(TOP).v
 	$(call prove_equal,$(TOP),$<,synth)
 equivalence-final-stage: $(BUILD)/$(STAGE)/final/$(STAGE).v
 	$(call prove_equal,$(STAGE),$<,layout)
+# the partitions' scan inputs joined as in the RTL, see the script
+$(BUILD)/$(TOP)/equivalence_netlist.v: $(BUILD)/$(TOP)/final/$(TOP).v scripts/restore_stage_scan.py
+	python3 scripts/restore_stage_scan.py $< $@
+equivalence-final-top: $(BUILD)/$(TOP)/equivalence_netlist.v
+	$(call prove_equal,$(TOP),$<,layout)
 
 signoff: signoff-stage signoff-top
 signoff-stage: final-stage views-stage
 	signoff run signoff/$(STAGE).toml
 signoff-top: final-top signoff-stage
 	signoff run signoff/$(TOP).toml
+
+# flat timing of the top with the partition as its netlist, and clock arrival at the port registers
+TIMING_CHECKS ?= $(BUILD)/timing
+flat_dir = $(TIMING_CHECKS)/flat
+port_clocks_dir = $(TIMING_CHECKS)/port_clocks
+
+# flat timing: $(1) results, $(2) corner, $(3) more variables
+flat_timing = $(call layout_env,$(TOP)) RESULTS=$(1) CORNER=$(2) $(3) \
+	$(LAYOUT) -exit -no_init -threads $(LAYOUT_THREADS) -log $(1)/logs/flat_$(2).log scripts/flat_timing.tcl
+
+# port clocks: $(1) level, $(2) results, $(3) more variables
+port_clocks = $(call layout_env,$(1)) RESULTS=$(2) SDC=$(LAYOUT_SDC_$(1)) $(3) \
+	$(LAYOUT) -exit -no_init -threads $(LAYOUT_THREADS) -log $(2)/logs/port_clocks.log scripts/port_clocks.tcl
+
+.PHONY: flat-timing flat-timing-bad port-clocks port-clocks-bad
+
+# one session a corner, and both run before either fails the target
+flat-timing:
+	@mkdir -p $(flat_dir)/logs
+	status=0; \
+	$(call flat_timing,$(flat_dir),slow) || status=1; \
+	$(call flat_timing,$(flat_dir),fast) || status=1; \
+	exit $$status
+
+# a partition SPEF of the wrong design, and func4 at half the core period, each refused for that reason
+flat-timing-bad:
+	@mkdir -p $(flat_dir)/bad_spef/logs $(flat_dir)/bad_period/logs
+	! $(call flat_timing,$(flat_dir)/bad_spef,slow,STAGE_SPEF=$(BUILD)/$(TOP)/final/$(TOP).spef)
+	grep -q 'wrong SPEF: .* describes jd_top, not jd_stage' $(flat_dir)/bad_spef/logs/flat_slow.log
+	! $(call flat_timing,$(flat_dir)/bad_period,slow,MODES=func4 SDC_func4=tests/cases/flat_short_period.sdc)
+	grep -q '^flat jd_top func4 slow: .*FAIL (negative setup slack' $(flat_dir)/bad_period/logs/flat_slow.log
+
+port-clocks:
+	@mkdir -p $(port_clocks_dir)/$(STAGE)/logs $(port_clocks_dir)/$(TOP)/logs
+	$(call port_clocks,$(STAGE),$(port_clocks_dir)/$(STAGE))
+	$(call port_clocks,$(TOP),$(port_clocks_dir)/$(TOP))
+
+# the partition without the input delays of its up_ ports, which then have no port register
+port-clocks-bad:
+	@mkdir -p $(port_clocks_dir)/bad/logs
+	tests/cases/spoil_constraints.sh $(LAYOUT_SDC_$(STAGE)) $(port_clocks_dir)/bad/constraints
+	! $(call port_clocks,$(STAGE),$(port_clocks_dir)/bad,SDC=$(port_clocks_dir)/bad/constraints/$(notdir $(LAYOUT_SDC_$(STAGE))))
+	grep -q 'no port register for up_data, up_kind, up_last, up_valid$$' $(port_clocks_dir)/bad/logs/port_clocks.log
 
 # simulation, recipes from tools/sim.mk and tools/netsim.mk
 # each *-bad target passes only when its check refuses a spoiled input

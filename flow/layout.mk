@@ -12,7 +12,7 @@ layout_env = LEVEL=$(1) RESULTS=$(BUILD)/$(1) THREADS=$(LAYOUT_THREADS) \
 	STAGE_VIEWS=$(BUILD)/$(STAGE)/views
 
 # scripts that every step sources, beside the step's own
-layout_checkpoints := 1_floorplan 2_pdn 3_place 4_cts 5_route 6_final
+layout_checkpoints := 1_floorplan 2_pdn 3_place 4_cts 5_route 5_eco 6_final
 $(foreach level,$(LEVELS),$(foreach checkpoint,$(layout_checkpoints),\
   $(eval $(BUILD)/$(level)/$(checkpoint).odb: flow/common.tcl)))
 $(foreach level,$(LEVELS),$(eval $(BUILD)/$(level)/1_floorplan.odb: flow/floorplan.tcl))
@@ -62,3 +62,20 @@ check-floorplan-bad: $(BUILD)/$(STAGE)/3_place.odb
 	grep -q '^FAIL: signal routing ends on TopMetal2' $(bad_log)
 	grep -q '^FAIL: .* MX at' $(bad_log)
 	grep -q '^FAIL: .*astray: tap_valid' $(bad_log)
+
+# feed taps of the top against their targets, printed as sign-off's sources
+.PHONY: power-taps power-taps-bad
+power-taps: $(BUILD)/$(TOP)/2_pdn.odb
+	$(call layout_env,$(TOP)) CHECKPOINT=$< \
+	$(LAYOUT) -exit -no_init -log $(BUILD)/$(TOP)/logs/power_taps.log scripts/power_taps.tcl
+
+# a grid with one switched tap taken away and one tap on the wrong layer must be refused for both
+taps_bad_log = $(BUILD)/$(TOP)/bad/logs/power_taps.log
+power-taps-bad: $(BUILD)/$(TOP)/2_pdn.odb
+	@mkdir -p $(BUILD)/$(TOP)/bad/logs
+	$(call layout_env,$(TOP)) CHECKPOINT=$< BAD=$(BUILD)/$(TOP)/bad/2_pdn.odb \
+	$(LAYOUT) -exit -no_init -log $(BUILD)/$(TOP)/bad/logs/spoil_taps.log tests/cases/spoil_taps.tcl
+	! $(call layout_env,$(TOP)) CHECKPOINT=$(BUILD)/$(TOP)/bad/2_pdn.odb \
+	$(LAYOUT) -exit -no_init -log $(taps_bad_log) scripts/power_taps.tcl
+	grep -q '^FAIL: VDD_SW has 3 taps, 4 wanted' $(taps_bad_log)
+	grep -q '^FAIL: VDD tap at .* on TopMetal1' $(taps_bad_log)
