@@ -82,8 +82,10 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 
 # resets
-set_input_delay {*}$core_clock 0.0 [get_ports rst_n]
-set_input_delay {*}$ring_clock 0.0 [get_ports ring_rst_n]
+# An asynchronous reset has no relation to the tree, so its delay counts from
+# the clock's source and not from the registers' mean arrival.
+set_input_delay -clock clk 0.0 [get_ports rst_n]
+set_input_delay -clock ring_clk 0.0 [get_ports ring_rst_n]
 # both resets are asserted asynchronously and released through jd_reset_sync, so only a bound applies
 set_max_delay -ignore_clock_latency 8.0 -from [get_ports {rst_n ring_rst_n}]
 # the release is timed behind the synchronizer, so the raw reset needs no removal check

@@ -219,7 +219,16 @@ A synchronizer passes a change no sooner than one period of its own clock,
 held stable from the request until the acknowledge has come back through a
 synchronizer, so data that arrives within 8.0 ns has settled well before it
 is loaded. The resets and stage_id carry an input delay of 0 on their own
-clock, so that their bound counts from the port.
+clock, taken from the clock's source and not from the registers' mean
+arrival, so that their bound counts from the port. An asynchronous or tied
+input has no relation to the clock tree, and an input delay at the mean
+arrival would have spent a quarter of the bound before the port.
+
+The partition's timing views are written with scan_mode held low, so that
+rst_n reaches only the synchronizers' first stages in them. Left free,
+scan_mode would give rst_n the path around jd_reset_sync to every flop of
+the partition, some 4 ns, which only shift mode has and which the
+partition's own sign-off in shift times.
 
 The flow leaves scan_en and scan_mode free, so that it also times and repairs
 the paths that only shift uses. scan_en switches between shift and capture
