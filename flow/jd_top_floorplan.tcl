@@ -221,6 +221,31 @@ foreach macro $output_stack rows $output_channel_rows {
 }
 cut_rows -row_min_width 20
 
+# Rows of the row channels that run on into the switched domain's area would
+# carry rails of both grids, so they end one keep-out short of it.
+foreach domain [$block getPowerDomains] {
+  if {[llength [$domain getElements]] == 0} {
+    continue
+  }
+  lassign [$domain getArea] has_area domain_box
+  set row_end [expr {[$domain_box xMin] - [dbu $stage_keep_out]}]
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    if {[$row_box yMax] <= [$domain_box yMin] || [$row_box yMin] >= [$domain_box yMax] || [$row_box xMax] <= $row_end} {
+      continue
+    }
+    set site [$row getSite]
+    set row_name [$row getName]
+    set orient [$row getOrient]
+    set origin [$row getOrigin]
+    set sites [expr {($row_end - [$row_box xMin]) / [$site getWidth]}]
+    odb::dbRow_destroy $row
+    if {$sites * $site_width >= 20.0} {
+      odb::dbRow_create $block $row_name $site [lindex $origin 0] [lindex $origin 1] $orient HORIZONTAL $sites [$site getWidth]
+    }
+  }
+}
+
 # The clamp of stage 3's up_ready returns to stage 2, so it stands in the
 # always-on rows at the north end of the central channel, between both pins.
 set clamp_x [grid_down [expr {$right_x - $channel_x / 2}] $site_width]

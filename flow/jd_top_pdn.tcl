@@ -81,6 +81,13 @@ define_pdn_grid -name top -voltage_domains CORE
 add_pdn_stripe -grid top -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid top -layer TopMetal1 -width 2.2 -pitch 65.6 -offset $pair_offset -spacing 4.36
 add_pdn_stripe -grid top -layer TopMetal2 -width 5.0 -pitch 64.0 -offset 16.0 -spacing 27.0
+# The rows of the row channel between stages 1 and 2 hold the link's
+# buffers, and no VDD strap of the pitch crosses that channel. One more runs
+# along its middle to the central channel's pair.
+set channel_middle [expr {([microns [[[$block findInst u_stage1] getBBox] yMax]] + \
+  [microns [[[$block findInst u_stage2] getBBox] yMin]]) / 2}]
+add_pdn_stripe -grid top -layer TopMetal2 -width 4.0 -pitch 1000.0 -number_of_straps 1 -nets $power \
+  -offset [expr {$channel_middle - [microns [$core yMin]] - 2.0}]
 add_pdn_connect -grid top -layers {Metal1 TopMetal1}
 add_pdn_connect -grid top -layers {TopMetal1 TopMetal2}
 
@@ -104,6 +111,55 @@ define_pdn_grid -name stage_switched -macro -instances $switched -voltage_domain
 add_pdn_connect -grid stage_switched -layers {TopMetal1 TopMetal2}
 
 pdngen
+
+# VDD_SW over u_stage3 and VDD_SW over u_stage4 meet nowhere on the die,
+# since TopMetal2 runs across and both partitions' own TopMetal1 straps end at
+# their edges. A TopMetal1 trunk in the east margin, which every switched
+# TopMetal2 strap reaches, makes the rail one piece.
+proc join_rail {net_name x0 x1} {
+  set block [ord::get_db_block]
+  set tech [[ord::get_db] getTech]
+  set net [$block findNet $net_name]
+  set metal1 [$tech findLayer TopMetal1]
+  set metal2 [$tech findLayer TopMetal2]
+  set straps {}
+  set via NULL
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} {
+        set block_via [$box getBlockVia]
+        if {$block_via ne "NULL" && [[$block_via getBottomLayer] getName] eq "TopMetal1"} {
+          set via $block_via
+        }
+      } elseif {[$box getTechLayer] eq $metal2} {
+        lappend straps $box
+      }
+    }
+  }
+  if {$via eq "NULL" || [llength $straps] == 0} {
+    error "no TopMetal2 straps or TopMetal1 vias on $net_name to join"
+  }
+  set y0 inf
+  set y1 -inf
+  foreach strap $straps {
+    set y0 [expr {min($y0, [$strap yMin])}]
+    set y1 [expr {max($y1, [$strap yMax])}]
+  }
+  set trunk [odb::dbSWire_create $net ROUTED]
+  odb::dbSBox_create $trunk $metal1 [dbu $x0] $y0 [dbu $x1] $y1 STRIPE
+  set via_width [expr {[[$via getBBox] getDX]}]
+  foreach strap $straps {
+    odb::dbSBox_create $trunk $metal2 [$strap xMax] [$strap yMin] [dbu $x1] [$strap yMax] STRIPE
+    set y [expr {([$strap yMin] + [$strap yMax]) / 2}]
+    foreach x [list [expr {[dbu $x0] + $via_width / 2}] [expr {[dbu $x1] - $via_width / 2}]] {
+      odb::dbSBox_create $trunk $via $x $y STRIPE
+    }
+  }
+  return [llength $straps]
+}
+set core [$block getCoreArea]
+set trunk_west [expr {[microns [$core xMax]] + 2.0}]
+puts "[join_rail $switched_net $trunk_west [expr {$trunk_west + 4.6}]] switched straps joined by the east trunk"
 
 # Feed taps on TopMetal2 are the grid's only sources at sign-off. Each sits on
 # the strap of its net nearest to the point asked for.
@@ -163,6 +219,11 @@ foreach name [concat $always_on $switched] {
     add_tap [$net getName] [expr {[microns [$box xMin]] + $fraction * [microns [$box getDX]]}] $middle
   }
   add_tap $ground [expr {[microns [$box xMin]] + 0.5 * [microns [$box getDX]]}] [expr {$middle + 40}]
+}
+
+# every supply in one piece, from its taps
+foreach net_name [list $power $switched_net $ground] {
+  check_power_grid -net $net_name
 }
 
 write_checkpoint 2_pdn
