@@ -89,9 +89,9 @@ proc place_pin_row {names edge start direction pitch layer} {
       east  { set location [list [microns [$die xMax]] $position] }
     }
     if {$edge eq "south" || $edge eq "north"} {
-      set size {0.30 1.00}
+      set size {0.30 2.00}
     } else {
-      set size {1.00 0.30}
+      set size {2.00 0.30}
     }
     place_pin -pin_name $name -layer $layer -location $location -pin_size $size \
       -force_to_die_boundary
