@@ -120,28 +120,28 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps every flop for a scan flop and stitches the chains after placement, and scan_out is tied low in the RTL"
 
-# TopMetal2 taps by the floorplan's tap rule, each on the strap of its net nearest to the rule's point, for a die of
-# 3,674.88 x 2,823.66 um, so they move with the floorplan
+# the feed taps that the grid step places, printed by make power-taps (scripts/power_taps.tcl) for the die of
+# 3,586.56 x 2,755.62 um; they move with the floorplan
 [power]
 sources.VDD = [
-  ["TopMetal2", 918.72, 285.84],
-  ["TopMetal2", 2756.16, 285.84],
-  ["TopMetal2", 463.20, 1117.84],
-  ["TopMetal2", 1369.44, 1117.84],
-  ["TopMetal2", 463.20, 2269.84],
-  ["TopMetal2", 1369.44, 2269.84],
+  ["TopMetal2", 896.64, 315.34],
+  ["TopMetal2", 2689.92, 315.34],
+  ["TopMetal2", 481.56, 1147.34],
+  ["TopMetal2", 1357.32, 1147.34],
+  ["TopMetal2", 481.56, 2235.34],
+  ["TopMetal2", 1357.32, 2235.34],
 ]
 sources.VSS = [
-  ["TopMetal2", 918.72, 317.84],
-  ["TopMetal2", 2756.16, 317.84],
-  ["TopMetal2", 916.32, 1149.84],
-  ["TopMetal2", 916.32, 2301.84],
-  ["TopMetal2", 2758.56, 2301.84],
-  ["TopMetal2", 2758.56, 1149.84],
+  ["TopMetal2", 2689.92, 347.34],
+  ["TopMetal2", 896.64, 347.34],
+  ["TopMetal2", 919.44, 1179.34],
+  ["TopMetal2", 919.44, 2267.34],
+  ["TopMetal2", 2700.72, 2251.04],
+  ["TopMetal2", 2700.72, 1163.04],
 ]
 sources.VDD_SW = [
-  ["TopMetal2", 2305.44, 2269.84],
-  ["TopMetal2", 3211.68, 2269.84],
-  ["TopMetal2", 2305.44, 1117.84],
-  ["TopMetal2", 3211.68, 1117.84],
+  ["TopMetal2", 2262.84, 2219.04],
+  ["TopMetal2", 3138.60, 2219.04],
+  ["TopMetal2", 2262.84, 1131.04],
+  ["TopMetal2", 3138.60, 1131.04],
 ]
