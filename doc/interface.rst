@@ -148,8 +148,10 @@ value and sets the acknowledge bit. On a write it writes the register and sets
 the acknowledge bit. A frame for any other address passes unchanged, so a
 frame comes back to its sender unanswered, with acknowledge clear, when no
 node has its address. A node answers a frame for its address whatever the
-acknowledge bit it arrives with. Outside valid beats the ring data and the
-tap data carry no meaning, and receivers must ignore them. Inside jd_top the ring runs from ring_in through the top
+acknowledge bit it arrives with. Outside valid beats every node passes
+ring_in_data to ring_out_data one ring_clk cycle later, so a value that
+stands at ring_in_data for seven cycles stands at ring_out_data too. The tap
+data carries no meaning outside valid beats. Inside jd_top the ring runs from ring_in through the top
 node (address 16), u_stage1 (17), u_stage2 (18), u_stage3 (19) and u_stage4
 (20) to ring_out. While stages 3 and 4 are bypassed, the ring runs from
 u_stage2 straight to ring_out, stage 3 receives no beats, and frames for

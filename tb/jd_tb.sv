@@ -828,6 +828,27 @@ module jd_tb;
     end
   end
 
+
+  // ring data outside valid beats
+  logic [7:0] ring_in_seen = '0;
+  int ring_in_steady = 0;
+  int ring_idle_checked = 0;
+
+  always @(posedge ring_clk) begin : ring_idle_data
+    if (!ring_rst_n) begin
+      ring_in_steady = 0;
+    end else begin
+      if (ring_in_data === ring_in_seen) ring_in_steady++;
+      else ring_in_steady = 0;
+      ring_in_seen = ring_in_data;
+      if (ring_in_steady >= 7 && ring_release_edges >= 8 && ring_out_valid === 1'b0) begin
+        ring_idle_checked++;
+        if (ring_out_data !== ring_in_data)
+          fail($sformatf("ring_out_data is %h outside valid beats, ring_in_data has stood at %h", ring_out_data, ring_in_data));
+      end
+    end
+  end
+
   // ring access from the test sequence
   function automatic int ring_post(int node, int operation, int register_index, int data);
     frame_t frame;
@@ -1167,6 +1188,7 @@ module jd_tb;
     if (stopped) return;
     $display("SUMMARY test %s seed %0d: %0d fields checked, %0d ring frames checked (%0d answered and %0d unanswered by stages 3 and 4), %0d cycles",
              test_name, seed, fields_scored, frames_checked, answered_switched, unanswered_switched, cycle);
+    $display("idle ring beats checked %0d", ring_idle_checked);
     $display("BENCH PASS");
     $finish;
   endtask
