@@ -101,6 +101,13 @@ proc set_wire_values {} {
   set_wire_rc -clock -resistance 3.30e-3 -capacitance 1.32e-4
 }
 
+# Sign-off reads the slow corner with 1.12 times the extraction's nominal
+# capacitance and the fast one with 0.88 times. The repairs keep that much in
+# hand: 15% of every slew and load limit, and 0.2 ns of setup once the wires
+# are routed, the gap seen between the flow's and sign-off's worst path.
+set limit_margin 15
+set routed_setup_margin 0.2
+
 proc write_checkpoint {name} {
   global results
   write_db $results/$name.odb

@@ -16,8 +16,8 @@ if {[info exists ::env(ROUTED_REPAIR)] && $::env(ROUTED_REPAIR) ne ""} {
   write_spef $results/5_eco_before.spef
   read_spef $results/5_eco_before.spef
   global_route -start_incremental
-  repair_design
-  repair_timing -setup -setup_margin 0.05
+  repair_design -slew_margin $limit_margin -cap_margin $limit_margin
+  repair_timing -setup -setup_margin $routed_setup_margin
   repair_timing -hold -hold_margin 0.1
   detailed_placement
   global_route -end_incremental

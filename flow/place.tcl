@@ -22,9 +22,12 @@ if {[info exists ::env(SCAN_STITCH)] && $::env(SCAN_STITCH) ne ""} {
   source $::env(SCAN_STITCH)
 }
 
+# Every port that switches gets a buffer of its own, once the chains stand.
+buffer_ports
+
 # electrical repair and legal placement
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $limit_margin -cap_margin $limit_margin
 detailed_placement
 optimize_mirroring
 check_placement -verbose
