@@ -75,7 +75,7 @@ export SCAN_STITCH := flow/scan_stitch.tcl
 
 CORNERS := slow typ fast
 views = $(BUILD)/$(1)/views/$(1).lef $(foreach corner,$(CORNERS),$(BUILD)/$(1)/views/$(1)_$(corner).lib)
-final = $(addprefix $(BUILD)/$(1)/final/$(1),.def .gds .v)
+final = $(addprefix $(BUILD)/$(1)/final/$(1),.def .gds .v .spef)
 
 define layout_rules
 $(eval $(call step,$(1),1_floorplan,synth/$(1).v,floorplan,,$(2)))
@@ -98,6 +98,25 @@ $(BUILD)/$(1)/views/$(1)_%.lib: $(BUILD)/$(1)/6_final.odb $(call layout_script,$
 endef
 $(foreach level,$(LEVELS),$(eval $(call view_rules,$(level))))
 
+# plain constraints of each mode from the routed database
+MODES_$(STAGE) := func shift
+MODES_$(TOP) := func4 func2 shift
+sdc_views = $(foreach mode,$(MODES_$(1)),$(BUILD)/$(1)/views/$(1)_$(mode).sdc)
+define sdc_rules
+$(BUILD)/$(1)/views/$(1)_%.sdc: $(BUILD)/$(1)/6_final.odb flow/write_sdc.tcl constraints/$(1)_%.sdc $(SDC_BASE_$(1))
+	$$(call run_layout,$(1),flow/write_sdc.tcl,sdc_$$*,MODE=$$*)
+endef
+$(foreach level,$(LEVELS),$(eval $(call sdc_rules,$(level))))
+
+# hand-off of both levels: GDS, LEF, Liberty by corner, netlist, SPEF, SDC by mode, and the UPF
+HANDOFF := $(BUILD)/handoff
+handoff_files = $(call final,$(1)) $(call views,$(1)) $(call sdc_views,$(1))
+.PHONY: handoff
+handoff: $(foreach level,$(LEVELS),$(call handoff_files,$(level))) $(UPF)
+	rm -rf $(HANDOFF)
+	$(foreach level,$(LEVELS),mkdir -p $(HANDOFF)/$(level) && cp $(call handoff_files,$(level)) $(HANDOFF)/$(level)/ &&) true
+	cp $(UPF) $(HANDOFF)/$(TOP)/
+
 # targets by level and stage
 define stage_targets
 .PHONY: synth-$(2) floorplan-$(2) pdn-$(2) place-$(2) cts-$(2) route-$(2) eco-$(2) final-$(2) views-$(2)
@@ -115,7 +134,7 @@ $(eval $(call stage_targets,$(STAGE),stage))
 $(eval $(call stage_targets,$(TOP),top))
 
 .PHONY: all synth
-all: views-stage final-top views-top
+all: handoff
 synth: synth-stage synth-top
 
 # checks

@@ -52,6 +52,11 @@ core margin                                  10.08 um (x), 11.34 um (y)
 
 The pins stand in four groups. Pins on the north and south edges are on
 Metal4 at a pitch of 0.96 um, and pins on the east edge on Metal3 at 0.84 um.
+Every pin is 0.3 um wide and 2 um deep, at both levels. The partition's router
+joins a pin at its inner end, and the abstract shows those joins, bloated by
+one spacing, as obstructions. With pins 1 um deep these reached down to
+0.74 um from the edge, and the top's router broke Metal4 spacing to them at
+three partition pins.
 
 ======= ============================ ===================================================
 edge    place                        pins, in order
@@ -195,6 +200,9 @@ jd_top     TopMetal1 2.2 um       65.6 um    VDD and VSS pair 6.56 um apart, ban
                                              channels, not over partitions
 jd_top     TopMetal2 5.0 um       64.0 um    VDD and VSS, VDD_SW and VSS over the
                                              right column
+jd_top     TopMetal2 4.0 um       one        VDD along the row channel between
+                                             u_stage1 and u_stage2
+jd_top     TopMetal1 4.6 um       one        VDD_SW trunk in the east margin
 ========== ========= ============ ========== ==================================
 
 Every pitch is a whole number of the layer's tracks. In the partition and
@@ -203,9 +211,14 @@ band's SRAMs Metal5 is the only free horizontal layer below TopMetal2, so its
 straps stand twice as far apart there. The rows of the top's channels and of
 its north margin reach the band's grid only through TopMetal1, so one of the
 top's TopMetal1 pairs is set in the middle of the central channel and the
-others follow at the pitch. The top's TopMetal2 straps cross the partitions'
-TopMetal1 supply pins, and a via is made wherever the nets agree. No strap
-below TopMetal1 runs in the central channel.
+others follow at the pitch. The row channel between u_stage1 and u_stage2
+holds the buffers of the link between them, but no VDD strap of the pitch
+crosses it, so one more VDD strap runs along its middle to the central
+channel's pair. The rows of the row channels end one keep-out short of the
+switched domain's area; rows that ran on into it got no rails from either
+grid. The top's TopMetal2 straps cross the partitions' TopMetal1 supply pins,
+and a via is made wherever the nets agree. No strap below TopMetal1 runs in
+the central channel.
 
 The top takes its power domains from ``upf/jd_top.upf`` (read_upf), with their
 elements and each domain's supply nets. OpenROAD keeps those nets but offers
@@ -217,10 +230,13 @@ The grid is fed at sixteen TopMetal2 taps, each on the strap of its net
 nearest to the point given here. Every partition has two taps of its own rail
 at a quarter and three quarters of its width and one VSS tap at its middle,
 40 um above the others. The band has two VDD and two VSS taps at a quarter and
-three quarters of the die's width. The straps over u_stage3 and u_stage4
-(VDD_SW and VSS) are joined to each other and to the rest of VSS only through
-the partitions' own grids, so the top's grid check reports them apart, and
-each partition has taps of its own.
+three quarters of the die's width. TopMetal2 runs across and the partitions'
+own TopMetal1 straps end at their edges, so VDD_SW over u_stage3 and VDD_SW
+over u_stage4 would meet nowhere on the die. A TopMetal1 trunk in the east
+margin, which every switched TopMetal2 strap reaches, joins them, and the grid
+step ends with a connectivity check of VDD, VDD_SW and VSS from their taps.
+``make power-taps`` checks the taps' count, layer and places, and prints them
+as the sources of the sign-off configuration.
 
 ======== ===== ================================================
 net      taps  places
@@ -251,17 +267,32 @@ checkpoint           scripts                                 work
                                                              setup and hold repair
 5_route              flow/route.tcl                          global route, repair, antenna
                                                              repair, fill, detailed route
+5_eco                flow/eco.tcl                            repair on extracted wires,
+                                                             routing of the changes, fill
 6_final              flow/final.tcl, flow/gds.py             extraction, reports, DEF,
                                                              netlist, SPEF, GDS
 views                flow/abstract.tcl,                      LEF abstract, Liberty of one
                      flow/timing_model.tcl                   corner per session
 ==================== ======================================= =============================
 
+Every step reads the slow and the fast libraries and times both corners, so
+setup is repaired where it binds at the slow corner and hold at the fast one.
 Global placement is timing-driven and routability-driven, but it may not
-buffer or resize, since the scan chains are stitched on its result. The
-constraints are read again once the clock tree stands, so that the port
-budgets count from the registers' mean clock arrival. Hold is repaired with a
-margin of 0.1 ns, which the SRAMs' address and data pins need. Global routing
+buffer or resize, since the scan chains are stitched on its result. Once they
+are, every port that switches gets a buffer. The constraints are read again
+once the clock tree stands, so that the port budgets count from the registers'
+mean clock arrival. Hold is repaired with a margin of 0.1 ns, which the SRAMs'
+address and data pins need.
+
+Sign-off extracts the slow corner with 1.12 times the nominal capacitance of
+the kit's extraction rules and the fast corner with 0.88 times. The flow
+extracts at the nominal value, so its repairs keep 15% of every slew and
+capacitance limit in hand, and the repair on extracted wires aims at 0.2 ns of
+setup. On the first routed partition with the ECO stage the flow read
++0.10 ns and sign-off -0.03 ns at the slow corner, with 57 pins over the slew
+limit by up to 8%. The ECO stage takes the routed database, extracts it,
+repairs setup, hold, slew and capacitance, routes only what changed, and
+repeats while a round gains. Global routing
 keeps 65% of Metal2, 50% of Metal3 and 15% of Metal4 and Metal5 in reserve.
 Electrical repair runs at placement and behind the clock tree, but not on the
 global routes, where it buffered the top's nets over the partitions by the
