@@ -75,13 +75,26 @@ set_routing_layers -signal Metal2-TopMetal1
 # core has beyond the column are shared out among the channels, since cells
 # north of the column would reach the channels only around the macros.
 set spare_rows [expr {round(($core_height - $column_height) / $row_height)}]
+#
+# Only the rows next to the pins are open to placement. Filled with other
+# logic, the spare rows sent its nets east through the channel's mouth, and
+# global routing of the partition overflowed by 4,237 tracks on 1,733 gcell
+# edges there. A soft blockage over them leaves 19 tracks on 19 edges, and the
+# rows stay free for the wires and for the repairs' cells.
 set y $margin_y
 set index 0
 foreach macro $macros {
   lassign [master_size $macro] width height
   set rows [expr {$channel_rows + $spare_rows / [llength $macros] + ($index < $spare_rows % [llength $macros])}]
+  set channel_floor $y
   set y [expr {$y + $rows * $row_height}]
   incr index
+  set open_floor [expr {$y - ($channel_rows + 1) * $row_height}]
+  if {$open_floor > $channel_floor} {
+    set blockage [odb::dbBlockage_create [ord::get_db_block] [dbu $margin_x] [dbu $channel_floor] \
+      [dbu [expr {$margin_x + $width}]] [dbu $open_floor]]
+    $blockage setSoft
+  }
   place_macro -macro_name [$macro getName] -location [list $margin_x $y] -orientation R0
   set top [expr {$y + [grid_up $height $row_height]}]
   set east [microns [[$macro getBBox] xMax]]
