@@ -285,6 +285,15 @@ module jd_tb;
   bit acknowledge_forbidden = 1'b0;
   longint release_cycle = 0;
 
+  // a reset synchronizer that powers up low gives its flops no falling edge, and the simulator clears them only at
+  // the first clock edge in reset. The monitors sample that edge before the clear and judge outputs from the next one.
+  bit core_reset_acted = 1'b0;
+  bit ring_reset_acted = 1'b0;
+
+  always @(posedge clk) if (!rst_n) core_reset_acted <= 1'b1;
+
+  always @(posedge ring_clk) if (!ring_rst_n) ring_reset_acted <= 1'b1;
+
   always @(posedge clk) begin : power_controller
     if (pwr_off_req && pwr_off_ack === 1'b1 && rail_on) begin
       rail_count++;
@@ -297,24 +306,26 @@ module jd_tb;
   always @(posedge clk) begin : power_monitor
     bit four_now;
     bit bypassed_now;
+    logic acknowledge;
     if (rst_n && cycle > 4 && $isunknown(pwr_off_ack)) fail("pwr_off_ack is unknown");
-    if (!acknowledge_before && pwr_off_ack === 1'b1) begin
+    acknowledge = core_reset_acted ? pwr_off_ack : 1'b0;
+    if (!acknowledge_before && acknowledge === 1'b1) begin
       if (!pwr_off_req && !request_before && !request_delayed) fail("pwr_off_ack rose while pwr_off_req was low");
       reset_since_acknowledge = 1'b0;
       acknowledge_rise_time = $realtime;
       last_mode_event = $realtime;
     end
-    if (acknowledge_before && pwr_off_ack === 1'b0) begin
+    if (acknowledge_before && acknowledge === 1'b0) begin
       if (pwr_off_req && request_before && !reset_since_acknowledge)
         fail("pwr_off_ack fell while pwr_off_req stayed high");
       last_mode_event = $realtime;
     end
     if (pwr_off_req != request_before) last_mode_event = $realtime;
-    if (acknowledge_forbidden && pwr_off_ack === 1'b1) fail("pwr_off_ack rose while the ring had no gap for the bypass");
-    if (pwr_off_ack === 1'b1 || !pwr_off_req) bypass_kept = 1'b0;
+    if (acknowledge_forbidden && acknowledge === 1'b1) fail("pwr_off_ack rose while the ring had no gap for the bypass");
+    if (acknowledge === 1'b1 || !pwr_off_req) bypass_kept = 1'b0;
 
-    four_now = !pwr_off_req && pwr_off_ack === 1'b0 && $realtime >= unsettled_until;
-    bypassed_now = pwr_off_req && (pwr_off_ack === 1'b1 || bypass_kept);
+    four_now = !pwr_off_req && acknowledge === 1'b0 && $realtime >= unsettled_until;
+    bypassed_now = pwr_off_req && (acknowledge === 1'b1 || bypass_kept);
     if (!four_now) four_since = -1.0;
     else if (four_since < 0.0) four_since = $realtime;
     if (!pwr_off_req) two_since = -1.0;
@@ -324,7 +335,7 @@ module jd_tb;
 
     request_delayed = request_before;
     request_before = pwr_off_req;
-    acknowledge_before = pwr_off_ack === 1'b1;
+    acknowledge_before = acknowledge === 1'b1;
   end
 
   // core stream ports in reset
@@ -333,7 +344,7 @@ module jd_tb;
   always @(posedge clk) begin : reset_monitor
     if (!rst_n) release_edges = 0;
     else if (release_edges < 8) release_edges++;
-    if (!rst_n || release_edges == 1) begin
+    if (core_reset_acted && (!rst_n || release_edges == 1)) begin
       if (smp_ready !== 1'b0) fail("smp_ready is not low in reset");
       if (est_ready !== 1'b0) fail("est_ready is not low in reset");
       if (sym_valid !== 1'b0) fail("sym_valid is not low in reset");
@@ -808,7 +819,7 @@ module jd_tb;
     if (!ring_rst_n) begin
       ring_reset_seen = 1'b1;
       ring_release_edges = 0;
-      if (ring_out_valid !== 1'b0) fail("ring_out_valid is not low in ring reset");
+      if (ring_reset_acted && ring_out_valid !== 1'b0) fail("ring_out_valid is not low in ring reset");
       return_beat = 0;
     end else if (ring_reset_seen) begin
       if (ring_release_edges < 8) ring_release_edges++;
