@@ -51,7 +51,9 @@ core margin                                  10.08 um (x), 11.34 um (y)
 ============================================ ======================
 
 The pins stand in four groups. Pins on the north and south edges are on
-Metal4 at a pitch of 0.96 um, and pins on the east edge on Metal3 at 0.84 um.
+Metal4 at a pitch of 0.96 um, and pins on the east edge on Metal3 at 0.84 um,
+except the clocks, resets and test controls, which stand 3.36 um apart so that
+the top's clock nets, which are routed with a wider rule, reach their pins clean.
 Every pin is 0.3 um wide and 2 um deep, at both levels. The partition's router
 joins a pin at its inner end, and the abstract shows those joins, bloated by
 one spacing, as obstructions. With pins 1 um deep these reached down to

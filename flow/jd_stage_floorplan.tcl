@@ -108,8 +108,12 @@ set east_end [expr {$die_width - $pin_end_offset}]
 place_pin_row $input_pins south $east_end -1 $edge_pitch Metal4
 place_pin_row $output_pins north $east_end -1 $edge_pitch Metal4
 place_pin_row $tap_pins east $pin_end_offset 1 $side_pitch Metal3
-set middle [grid_down [expr {$die_height / 2 - [llength $control_pins] * $side_pitch / 2}] 0.42]
-place_pin_row $control_pins east $middle 1 $side_pitch Metal3
+# The clock nets arrive with a wider rule, which broke Metal3 spacing at the
+# clock pin of u_stage2 with the controls at the plain pitch, so they stand
+# four pitches apart.
+set control_pitch [expr {4 * $side_pitch}]
+set middle [grid_down [expr {$die_height / 2 - [llength $control_pins] * $control_pitch / 2}] 0.42]
+place_pin_row $control_pins east $middle 1 $control_pitch Metal3
 
 set free_area [expr {$core_width * $core_height - $blocked_area}]
 set report [open $reports/1_floorplan.rpt w]
