@@ -16,6 +16,9 @@ set margin_y [expr {3 * $row_height}]
 set macros [instances_of $sram_masters]
 set channel_rows 12
 set keep_out_south $row_height
+# A row of cells right above a 256x64 SRAM put its n-well within 1.8 um of the
+# SRAM's own (rule NW.b1 of the kit's deck), so one row stays free there too.
+set keep_out_north $row_height
 set keep_out_east [expr {21 * $site_width}]
 
 set column_height 0.0
@@ -25,7 +28,7 @@ foreach macro $macros {
   lassign [master_size $macro] width height
   set column_width [expr {max($column_width, $width + $keep_out_east)}]
   set column_height [expr {$column_height + $channel_rows * $row_height + [grid_up $height $row_height]}]
-  set blocked_area [expr {$blocked_area + ($width + $keep_out_east) * ([grid_up $height $row_height] + $keep_out_south)}]
+  set blocked_area [expr {$blocked_area + ($width + $keep_out_east) * ([grid_up $height $row_height] + $keep_out_south + $keep_out_north)}]
 }
 
 # pin groups
@@ -98,7 +101,7 @@ foreach macro $macros {
   place_macro -macro_name [$macro getName] -location [list $margin_x $y] -orientation R0
   set top [expr {$y + [grid_up $height $row_height]}]
   set east [microns [[$macro getBBox] xMax]]
-  keep_out $margin_x [expr {$y - $keep_out_south}] [expr {$east + $keep_out_east}] $top
+  keep_out $margin_x [expr {$y - $keep_out_south}] [expr {$east + $keep_out_east}] [expr {$top + $keep_out_north}]
   set y $top
 }
 cut_rows -row_min_width 20

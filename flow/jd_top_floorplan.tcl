@@ -57,6 +57,8 @@ set channel_rows 12
 # SRAMs' pins and the sym_ pins below, so it is twice as high.
 set output_channel_rows [list 24 12]
 set keep_out_south $row_height
+# one free row above each SRAM too, for the kit's n-well rule NW.b1
+set keep_out_north $row_height
 set keep_out_east [expr {21 * $site_width}]
 
 proc tier_width {tier} {
@@ -78,11 +80,11 @@ proc tier_height {tier} {
 }
 
 proc blocked_area {macros} {
-  global keep_out_south keep_out_east row_height
+  global keep_out_south keep_out_north keep_out_east row_height
   set area 0.0
   foreach macro $macros {
     lassign [master_size $macro] width height
-    set area [expr {$area + ($width + $keep_out_east) * ([grid_up $height $row_height] + $keep_out_south)}]
+    set area [expr {$area + ($width + $keep_out_east) * ([grid_up $height $row_height] + $keep_out_south + $keep_out_north)}]
   }
   return $area
 }
@@ -197,12 +199,13 @@ foreach domain [$block getPowerDomains] {
 
 # band SRAMs, pins facing south
 proc place_tier {tier x y} {
-  global keep_out_south keep_out_east row_height
+  global keep_out_south keep_out_north keep_out_east row_height
   foreach macro $tier {
     set height [grid_up [lindex [master_size $macro] 1] $row_height]
     place_macro -macro_name [$macro getName] -location [list $x $y] -orientation R0
     set box [$macro getBBox]
-    keep_out [microns [$box xMin]] [expr {$y - $keep_out_south}] [expr {[microns [$box xMax]] + $keep_out_east}] [expr {$y + $height}]
+    keep_out [microns [$box xMin]] [expr {$y - $keep_out_south}] [expr {[microns [$box xMax]] + $keep_out_east}] \
+      [expr {$y + $height + $keep_out_north}]
     set x [expr {[microns [$box xMax]] + $keep_out_east}]
   }
 }
