@@ -151,11 +151,17 @@ $(BUILD)/$(TOP)/equivalence_netlist.v: $(BUILD)/$(TOP)/final/$(TOP).v scripts/re
 equivalence-final-top: $(BUILD)/$(TOP)/equivalence_netlist.v
 	$(call prove_equal,$(TOP),$<,layout)
 
-signoff: signoff-stage signoff-top
+# The sign-off command at both levels, each run recorded in runs/signoff.csv,
+# and the project's own checks beside it. make -k signoff runs them all even
+# where one fails.
+OWN_CHECKS := check-floorplan power-taps check-rails port-clocks flat-timing shift xsim domain-off
+.PHONY: own-checks
+signoff: signoff-stage signoff-top own-checks
 signoff-stage: final-stage views-stage
-	signoff run signoff/$(STAGE).toml
+	signoff run signoff/$(STAGE).toml --record
 signoff-top: final-top signoff-stage
-	signoff run signoff/$(TOP).toml
+	signoff run signoff/$(TOP).toml --record
+own-checks: $(OWN_CHECKS)
 
 # flat timing of the top with the partition as its netlist, and clock arrival at the port registers
 TIMING_CHECKS ?= $(BUILD)/timing

@@ -1,8 +1,9 @@
 #!/usr/bin/env bash
-# The CI gate: bench and mutants, the flow at full size through routing at both
-# levels with its gate, the early sign-off on each placed level, equivalence of
-# the partition's final netlist, and the floorplan check. A failing item that
-# signoff/pending lists under its key does not fail the gate.
+# The CI gate: bench, mutants and coverage, the flow at full size through the
+# routed ECO stage at both levels with its gate, the early sign-off on each
+# placed level, equivalence of both levels' final netlists, and the floorplan
+# check. A failing item that signoff/pending lists under its key does not fail
+# the gate.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -42,7 +43,7 @@ step() {
 
 # bench, mutants, design and lock beside the flow; signoff exits 0 on PARTIAL and OPEN
 (
-  signoff run signoff/jd_top.toml --only lock,design,bench,mutants -j 4 --out "$out/function_top" \
+  signoff run signoff/jd_top.toml --only lock,design,bench,mutants,coverage -j 4 --out "$out/function_top" \
     > "$out/function_top.log" 2>&1
   echo $? > "$out/function_top.status"
   signoff run signoff/jd_stage.toml --only lock,design,bench -j 4 --out "$out/function_stage" \
@@ -53,7 +54,7 @@ function_checks=$!
 
 # the flow at full size, partition first
 step flow_stage make THREADS="$threads" final-stage views-stage
-step flow_top make THREADS="$threads" eco-top
+step flow_top make THREADS="$threads" final-top
 
 wait $function_checks
 for name in function_top function_stage; do

@@ -121,27 +121,27 @@ stage = "layout"
 reason = "the flow swaps every flop for a scan flop and stitches the chains after placement, and scan_out is tied low in the RTL"
 
 # the feed taps that the grid step places, printed by make power-taps (scripts/power_taps.tcl) for the die of
-# 3,586.56 x 2,755.62 um; they move with the floorplan
+# 3,597.12 x 2,766.96 um; they move with the floorplan
 [power]
 sources.VDD = [
-  ["TopMetal2", 896.64, 315.34],
-  ["TopMetal2", 2689.92, 315.34],
-  ["TopMetal2", 481.56, 1147.34],
-  ["TopMetal2", 1357.32, 1147.34],
-  ["TopMetal2", 481.56, 2235.34],
-  ["TopMetal2", 1357.32, 2235.34],
+  ["TopMetal2", 899.28, 315.34],
+  ["TopMetal2", 2697.84, 315.34],
+  ["TopMetal2", 482.88, 1147.34],
+  ["TopMetal2", 1361.28, 1147.34],
+  ["TopMetal2", 482.88, 2235.34],
+  ["TopMetal2", 1361.28, 2235.34],
 ]
 sources.VSS = [
-  ["TopMetal2", 2689.92, 347.34],
-  ["TopMetal2", 896.64, 347.34],
-  ["TopMetal2", 919.44, 1179.34],
-  ["TopMetal2", 919.44, 2267.34],
-  ["TopMetal2", 2700.72, 2251.04],
-  ["TopMetal2", 2700.72, 1163.04],
+  ["TopMetal2", 2697.84, 347.34],
+  ["TopMetal2", 899.28, 347.34],
+  ["TopMetal2", 922.08, 1179.34],
+  ["TopMetal2", 922.08, 2267.34],
+  ["TopMetal2", 2708.64, 2254.82],
+  ["TopMetal2", 2708.64, 1166.82],
 ]
 sources.VDD_SW = [
-  ["TopMetal2", 2262.84, 2219.04],
-  ["TopMetal2", 3138.60, 2219.04],
-  ["TopMetal2", 2262.84, 1131.04],
-  ["TopMetal2", 3138.60, 1131.04],
+  ["TopMetal2", 2269.44, 2222.82],
+  ["TopMetal2", 3147.84, 2222.82],
+  ["TopMetal2", 2269.44, 1134.82],
+  ["TopMetal2", 3147.84, 1134.82],
 ]
