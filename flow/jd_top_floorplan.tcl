@@ -197,6 +197,61 @@ foreach domain [$block getPowerDomains] {
   keep_out [microns $x0] [microns $y0] [microns $x1] [microns $y1]
 }
 
+# The tap bypass stands at the central channel's foot, under the hub. Its
+# multiplexers carry no name of their own after synthesis, and unheld the
+# placer split them between the band and the north margin, which sent both
+# taps a millimetre north and back. They are found as the gates between the
+# taps and the bypass registers, and held with the registers and the clamps of
+# stage 4's tap in a region over the hub's top rows.
+proc tap_bypass_cells {} {
+  set block [ord::get_db_block]
+  set members {}
+  set front {}
+  foreach name {u_stage2 u_stage4} {
+    foreach iterm [[$block findInst $name] getITerms] {
+      if {[string match tap_* [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+        lappend front [$iterm getNet]
+      }
+    }
+  }
+  for {set depth 0} {$depth < 4 && [llength $front] > 0} {incr depth} {
+    set next {}
+    foreach net $front {
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] || [[$inst getMaster] isBlock] || [lsearch -exact $members $inst] >= 0} {
+          continue
+        }
+        lappend members $inst
+        if {[[$inst getMaster] isSequential]} {
+          continue
+        }
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend next [$output getNet]
+          }
+        }
+      }
+    }
+    set front $next
+  }
+  return $members
+}
+set bypass_region [odb::dbRegion_create $block tap_bypass]
+$bypass_region setRegionType INCLUSIVE
+odb::dbBox_create $bypass_region [dbu $hub_west] [dbu [expr {$lower_y - $stage_keep_out - $channel_rows * $row_height}]] \
+  [dbu $hub_east] [dbu [expr {$lower_y - $stage_keep_out}]]
+set bypass_group [odb::dbGroup_create $bypass_region tap_bypass]
+set bypass_cells [tap_bypass_cells]
+foreach inst $bypass_cells {
+  $bypass_group addInst $inst
+}
+set registers 0
+foreach inst $bypass_cells {
+  incr registers [string match "u_tap_bypass.*" [$inst getName]]
+}
+puts "tap bypass region: [llength $bypass_cells] cells, $registers of them bypass registers"
+
 # band SRAMs, pins facing south
 proc place_tier {tier x y} {
   global keep_out_south keep_out_north keep_out_east row_height
