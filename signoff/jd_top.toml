@@ -58,6 +58,14 @@ def = "build/jd_top/final/jd_top.def"
 gds = "build/jd_top/final/jd_top.gds"
 
 # resets
+# The partitions are macros here, so the top sees their reset pins and not the synchronizers behind them
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+to = ["u_stage1.rst_n", "u_stage2.rst_n", "u_stage3.rst_n", "u_stage4.rst_n", "u_stage1.ring_rst_n", "u_stage2.ring_rst_n", "u_stage3.ring_rst_n", "u_stage4.ring_rst_n"]
+modes = ["func4", "func2"]
+reason = "each partition releases both resets through its own jd_reset_sync, which the partition's sign-off checks as a reset scheme; the top only holds stages 3 and 4 in reset behind an AND gate"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
