@@ -260,7 +260,10 @@ running and fields already accepted keep their settings.
 While a reset is asserted, and until its synchronizer releases the logic, no
 port of that clock domain accepts a transfer: ready outputs are low, valid
 outputs are low and the ring output carries no valid beat. The first cycle
-after release may carry a transfer.
+after release may carry a transfer. With scan_mode high the resets pass
+around the synchronizers and act on every flop at once, so these rules hold
+from the reset's assertion to its release, even for a pulse shorter than one
+clock period.
 
 Where requests meet
 -------------------

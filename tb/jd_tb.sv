@@ -1003,10 +1003,8 @@ module jd_tb;
     core_reset_unsettled = 1'b0;
   endtask
 
-  task automatic ring_reset(input int hold_edges, output int first_id);
-    @(posedge ring_clk);
-    #(RING_HALF_NS * 0.86);
-    ring_rst_n = 1'b0;
+  // what the bench knows of the ring when ring_rst_n falls
+  function automatic void forget_ring();
     last_mode_event = $realtime;
     reset_ring_registers();
     record_setting(-1, 0);
@@ -1020,6 +1018,13 @@ module jd_tb;
       four_since = -1.0;
       unsettled_until = 1.0e15;
     end
+  endfunction
+
+  task automatic ring_reset(input int hold_edges, output int first_id);
+    @(posedge ring_clk);
+    #(RING_HALF_NS * 0.86);
+    ring_rst_n = 1'b0;
+    forget_ring();
     $display("[%0.0f ns] ring reset", $realtime);
     repeat (hold_edges) @(posedge ring_clk);
 
@@ -1031,6 +1036,35 @@ module jd_tb;
     ring_release_time = $realtime;
     ring_hold_off = 1;
     if (!pwr_off_req) unsettled_until = $realtime + SETTLE_NS;
+  endtask
+
+  // In test mode ring_rst_n passes around the synchronizers, so a pulse between two ring_clk edges is the whole
+  // ring reset. The pulse comes while stage 1 holds a beat. The bench idles from the edge before it, because a beat
+  // still standing at ring_in_data after the pulse would start a frame out of step with the bench.
+  int ring_pulses = 0;
+
+  task automatic ring_pulse();
+    int cut_beat;
+    do begin
+      @(posedge ring_clk);
+      #1.0;
+    end while (ring_in_valid !== 1'b1 || ring_beat == 0);
+    ring_hold_off = 2;
+    repeat (2) @(posedge ring_clk);
+    #(RING_HALF_NS * 0.6);
+    ring_rst_n = 1'b0;
+    cut_beat = ring_beat;
+    forget_ring();
+    ring_beat = 0;
+    return_beat = 0;
+    #(RING_HALF_NS * 0.5);
+    ring_rst_n = 1'b1;
+    ring_release_edges = 0;
+    ring_release_time = $realtime;
+    if (!pwr_off_req) unsettled_until = $realtime + SETTLE_NS;
+    ring_pulses++;
+    $display("[%0.0f ns] ring reset pulse of %0.1f ns in test mode, frame %0d cut after beat %0d", $realtime,
+             RING_HALF_NS * 0.5, ring_current.id, cut_beat - 1);
   endtask
 
   // power controller requests
@@ -1556,6 +1590,7 @@ module jd_tb;
     bit acknowledged;
     logic [7:0] value;
     int first;
+    int frames_before;
     watchdog_ns = 2500000.0;
     minimum_fields = 7;
     minimum_frames = 200;
@@ -1614,6 +1649,21 @@ module jd_tb;
     write_settings(codes);
     add_fields(1, 16);
     wait_all_outputs(40000);
+    check_status();
+
+    // test mode, short ring resets with frames back to back
+    scan_mode = 1'b1;
+    ring_saturate = 1'b1;
+    frames_before = frames_checked;
+    for (int pulse = 0; pulse < 4; pulse++) begin
+      repeat (timing_draw(20, 60)) @(posedge ring_clk);
+      ring_pulse();
+    end
+    repeat (60) @(posedge ring_clk);
+    ring_saturate = 1'b0;
+    wait_joined();
+    scan_mode = 1'b0;
+    $display("test mode: %0d ring reset pulses, %0d frames checked around them", ring_pulses, frames_checked - frames_before);
     check_status();
   endtask
 
