@@ -30,12 +30,11 @@ $(BUILD)/%/reports/3_place.png: $(BUILD)/%/3_place.odb flow/common.tcl flow/pict
 	$(call layout_env,$*) PICTURE_DEF=$(BUILD)/$*/3_place.def PICTURE=$@ PICTURE_WIDTH=1400 \
 	QT_QPA_PLATFORM=offscreen $(LAYOUT_GUI) flow/picture.tcl > $(BUILD)/$*/logs/picture.log 2>&1
 
-# the small picture of the placed top in the README
-runs/jd_top_placed.png: $(BUILD)/$(TOP)/3_place.odb flow/common.tcl flow/picture.tcl
+# the small picture of the routed top in the README, with its grid beside it
+runs/jd_top.png: $(BUILD)/$(TOP)/6_final.odb flow/common.tcl flow/picture.tcl
 	@mkdir -p $(BUILD)/$(TOP)/logs
-	$(call layout_env,$(TOP)) PICTURE_DEF=$(BUILD)/$(TOP)/3_place.def PICTURE=$@ PICTURE_WIDTH=640 \
-	QT_QPA_PLATFORM=offscreen $(LAYOUT_GUI) flow/picture.tcl > $(BUILD)/$(TOP)/logs/readme_picture.log 2>&1
-	rm -f runs/jd_top_placed_grid.png
+	$(call layout_env,$(TOP)) PICTURE_DEF=$(BUILD)/$(TOP)/final/$(TOP).def PICTURE=$@ PICTURE_WIDTH=640 \
+	QT_QPA_PLATFORM=offscreen $(LAYOUT_GUI) flow/picture.tcl > $(BUILD)/$(TOP)/logs/routed_picture.log 2>&1
 
 # floorplan and scan targets on the placed levels
 check_floorplan = $(call layout_env,$(1)) CHECKPOINT=$(2) \

@@ -8,42 +8,54 @@ matched filter, and four identical cancellation stages, one hardened partition
 placed four times, refine them. Stages 3 and 4 stand on a switched rail that
 the chip's power controller cuts when a slot carries eight codes or fewer.
 
-![jd_top placed](runs/jd_top_placed.png)
+![jd_top routed](runs/jd_top.png)
 
-The design is **not signed off**. Both levels are placed at full size on a
-designed floorplan and routed by the flow, and the testbench passes on the
-RTL. The sign-off command has not yet run on a routed layout. Every open item
-stands in `signoff/pending` and in the table below. CI (`bash .ci/run`) takes
-about 23 minutes. From a fresh clone of commit ef63e8f it closed with
-"28 passed, 0 failed": 23 checks passed outright, and the bench check's
-mutation score and four flow-gate items at the top failed as listed in
-`signoff/pending`. The layout figures are those of commit b93c6af, which the
-later commits leave unchanged.
+The design is **not signed off**. Both levels are routed to GDS at full size,
+and the sign-off command has run in full on both; the items that it still
+fails stand in `signoff/pending` and in the table below. RTL freeze is
+declared at commit e2c4b37 (see below).
 
 ## Targets and results
 
 Run names refer to `runs/index.rst`, which gives each run's commit and record.
+Slack is the sign-off command's, at the slow corner for setup and the fast one
+for hold, unless the row says otherwise.
 
 | target | specification | measured | run | status |
 |---|---|---|---|---|
 | field interval, 16 codes, four stages | at most 8,680 cycles | 5,888 cycles | bench-1 (2c52da0) | met |
-| testbench on the RTL | every run passes | 10 of 10 runs; `signoff --only lock,design,bench` PASS at both levels | ci-3 (b93c6af) | met |
-| mutants | 26 of 30, 14 of 20 in control | 25 of 30, control met | ci-3 (b93c6af) | open |
-| core clock 8.0 ns, slow corner, placed | WNS -0.40 ns or better in func4, func2, shift | partition +0.20 / +0.20 / +3.66 ns, top +0.17 / +0.17 / -0.02 ns | ci-3 (b93c6af) | met at placement |
-| core clock, routed | slack not negative | partition -0.45 ns extracted, 0 router violations; top -1.90 ns by the router's estimate, 4 router violations | ci-3 (b93c6af) | open |
-| ring 20 MHz, shift 25 MHz, uncertainty, port delays | as the specification | in the mode files; early sign-off of both placed levels passes sdc, constrained and exceptions | ci-3 (b93c6af) | constraints written |
-| cells | 24,000 a partition and 28,000 in the top, planned | 36,546 a partition, 39,936 in the top (186,000 in all) | synth-1 (5709e42) | planned size corrected |
-| die | rectangle at 1.3:1, long side south | 3,586.56 x 2,755.62 um, 1.302 | ci-3 (b93c6af) | met |
-| utilization | 63% in the partition, 62% in the top | partition 63.0% at the floorplan (66% placed), top 61.5% at the floorplan (65% placed) | ci-3 (b93c6af) | met |
-| plain channels | at most 30 um | 29.76 um across, 26.46 um between rows | ci-3 (b93c6af) | met |
-| pins and layers | streams south, ring and power control west; partition to TopMetal1, top to TopMetal2 | held by the floorplan check, 22 and 25 items | ci-3 (b93c6af) | met |
-| supplies hooked | every supply pin on its net, each net in one piece | partition clean; top has 84 cells without straps in one channel spot and VDD_SW in two pieces | ci-3 (b93c6af) | open |
-| full scan and clock gating | every flop scanned, gates with test enable | every chain flushed at its stitched length (3 x 2,616 + 50 a partition); 31 and 77 clock gates | netsim-1 (a6984ec) | met |
-| domain-off four-state simulation | no always-on output or ring read-back unknown, two-stage result equal to the model | model matched and no ring read-back unknown, but sym_last unknown after reset; fixed in e2c4b37, not rerun | netsim-1 (a6984ec) | open |
-| equivalence | last netlist equal to the RTL | partition's final netlist proved; no job for the top's final netlist | ci-3 (b93c6af) | open |
-| static IR drop | within 2% per rail at 1.25 times full load | not run | | open |
-| LVS: u_stage1, u_stage2 on VDD, u_stage3, u_stage4 on VDD_SW | as stated | not run | | open |
-| sign-off in func4, func2 and shift at both levels | SIGNOFF PASS | not run on a routed layout | | open |
+| testbench on the RTL and netlists | every run passes | 10 of 10 runs on the RTL; 80 of 80 gate-level runs at each level | signoff-stage-2, signoff-top-2 | met |
+| mutants | 26 of 30, 14 of 20 in control | top 26 of 30, partition 26 of 30 | mutants-2, mutants-stage | met |
+| coverage | 90% of lines and branches | passes at both levels | signoff-top-2 | met |
+| core clock 8.0 ns, ring 50 ns, shift 40 ns, both corners, every mode | slack not negative | partition: all 60 items pass; top: all 69 items pass | signoff-stage-2, signoff-top-2 | met |
+| flat timing across the hierarchy | slack not negative | func4/func2/shift setup +0.25 / +0.25 / +1.37 ns slow, hold +0.10 ns fast (nominal wires) | own-2 (d3ba2df) | met |
+| slew, load and fanout limits | Liberty's and the SDC's | partition: 28 of 28 items pass | signoff-stage-2 | see top row below |
+| cells | 24,000 a partition and 28,000 in the top, planned | 41,571 a partition and 48,066 in the top at placement (214,350 in all) | layout-4, layout-5 | planned size corrected |
+| die | rectangle at 1.3:1, long side south | 3,597.12 x 2,766.96 um, 1.300 | layout-5 (d3ba2df) | met |
+| utilization | 63% in the partition, 62% in the top | 63.0% and 61.4% at the floorplan | layout-4, layout-5 | met |
+| plain channels | at most 30 um | 29.76 um across, 26.46 um between rows | layout-5 | met |
+| pins and layers | streams south, ring and power control west; partition to TopMetal1, top to TopMetal2 | held by the floorplan check, 22 and 25 items | own-2 | met |
+| feed taps | 6 VDD, 6 VSS, 4 VDD_SW on TopMetal2 | 6, 6 and 4, the switched ones over u_stage3 and u_stage4 | own-2 | met |
+| supplies hooked | every supply pin on its net, each net in one piece | every net connected from its taps at both levels | signoff grid, own-2 | met |
+| static IR drop | within 2% per rail at 1.25 times full load | partition 0.084% at its pins | signoff-stage-2 | see top row below |
+| full scan and clock gating | every flop scanned, gates with test enable | every chain flushed at its stitched length at both levels (top chains 13,154 / 13,150 / 13,150 / 1,363) | own-2 | met |
+| four-state reset check | no control output unknown after reset | passes on the RTL and the final netlists | own-2 | met |
+| domain-off four-state simulation | no always-on output or ring read-back unknown, two-stage result equal to the model | 5 fields equal to the model, 2,675 ring beats read, none unknown | own-2 | met |
+| equivalence | last netlist equal to the RTL | both levels' final netlists proved | own-2 | met |
+| LVS: u_stage1, u_stage2 on VDD, u_stage3, u_stage4 on VDD_SW | as stated | partition LVS passes; top in signoff-top-2 | signoff-top-2 | see below |
+| sign-off in func4, func2 and shift at both levels | SIGNOFF PASS | see the sign-off section | signoff-stage-2, signoff-top-2 | open |
+
+## Sign-off
+
+(to be completed from the runs of this commit)
+
+## RTL freeze
+
+The RTL is frozen at commit e2c4b37, the last commit that changed `rtl/`. The
+runs since then called for no RTL change: every fault that they found lay in
+the floorplan, the flow, the constraints or the bench. From here on an RTL
+change needs a reason from a report, a review or a failing test, and CI
+checks coverage.
 
 ## Layout of the repository
 
@@ -55,17 +67,19 @@ Run names refer to `runs/index.rst`, which gives each run's commit and record.
 | `tests/` | the project's own netlist simulations and spoiled inputs for its checks |
 | `constraints/` | SDC by level and mode |
 | `upf/` | power intent |
-| `flow/` | layout scripts, one per flow stage |
-| `tools/` | synthesis script, tool make include and tool notes (see `tools/README.rst`) |
-| `scripts/` | the project's own checks: floorplan and scan targets, placed timing by mode, the CI gate |
+| `flow/` | layout scripts, one per flow stage, including the ECO stage |
+| `tools/` | synthesis script, tool make include, hooks and tool notes (see `tools/README.rst`) |
+| `scripts/` | the project's own checks: floorplan and scan targets, taps, rails, flat timing, port clocks, the CI gate |
 | `signoff/` | sign-off configurations, the specification's limits, pending items |
 | `runs/` | table of runs, run records, report excerpts and layout pictures |
 
 ## Building
 
-`make` rebuilds every result from the committed files: synthesis, layout and
-hand-off views of both levels. `make ci` runs what CI runs, and
-`make signoff` runs the sign-off command on both levels. The test command is
+`make` rebuilds every result from the committed files: synthesis, layout,
+the ECO stage and the hand-off of both levels in `build/handoff/` (GDS, DEF,
+LEF, Liberty for each corner, netlist, SPEF, SDC for each mode, and the UPF).
+`make -k signoff` runs the sign-off command on both levels and then the
+project's own checks. `make ci` runs what CI runs. The test command is
 
     bash .ci/run
 
