@@ -31,9 +31,12 @@ foreach master $sram_masters {
   lappend lefs $kit/sg13g2_sram/lef/$master.lef
   lappend layouts $kit/sg13g2_sram/gds/$master.gds
 }
+# The DEF reader looks for a relative LEF path beside the DEF, where it finds
+# nothing and says so only in a warning; without the partition's abstract it
+# turned u_stage3 and u_stage4 (R180) about their corners, one partition away.
 if {$level eq "jd_top"} {
-  lappend lefs $::env(STAGE_VIEWS)/jd_stage.lef
-  lappend layouts [file dirname $::env(STAGE_VIEWS)]/final/jd_stage.gds
+  lappend lefs [file normalize $::env(STAGE_VIEWS)/jd_stage.lef]
+  lappend layouts [file normalize [file dirname $::env(STAGE_VIEWS)]/final/jd_stage.gds]
 }
 exec klayout -zz \
   -rd def_file=$results/final/$level.def \
