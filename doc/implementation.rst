@@ -148,8 +148,18 @@ Three spots stay open:
 
 Placement repair puts buffers on the links between partitions. A buffer that
 finds no room next to its link is legalized into the band, and the link then
-runs down the central channel and back. The taps of stages 2 and 4 meet at
-the die's centre, so the placer puts the tap bypass into the first spot too.
+runs down the central channel and back. The taps of stages 2 and 4 leave at
+the die's centre, where their first buffers stand in the first spot. The tap
+bypass itself is held in a region over the hub's top twelve rows, with the
+clamps of stage 4's tap. Its multiplexers carry no name after synthesis, so
+the floorplan finds them as the gates between the two taps and the bypass
+registers. Left free, the placer split them between the north margin and the
+band, and both taps ran a millimetre north and back.
+
+Every input of a partition gets an antenna diode beside its pin before the
+top is routed. The partition's abstract gives its inputs' gate areas, and
+sign-off's antenna check found Metal4 ratios up to 315 against 200 at four of
+u_stage1's inputs, where the router's own check found none.
 
 ============================================ ======================
 figure                                       value
