@@ -2,7 +2,7 @@ SYNTH_EXE := gatesyn
 PNR_EXE := laypnr
 EQUIVALENCE_EXE := eqcheck
 
-THREADS := 4
+THREADS := 8
 SYNTH_EFFORT := medium
 SYNTH_LATE_DERATE := 1.10
 SDC_HELPER_DIR := /opt/signoff
