@@ -9,7 +9,7 @@ cd "$(dirname "$0")/.."
 
 out=build/ci
 mkdir -p "$out"
-threads=${CI_THREADS:-10}
+threads=${CI_THREADS:-8}
 passed=0
 failed=0
 
