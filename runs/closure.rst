@@ -60,6 +60,7 @@ layout-2         3260b80  jd_top    +0.74    +0.14    1                    8 min
 layout-3         f2c0eeb  jd_top    +0.24    +0.13    0                    8 min
 layout-4         912b96b  jd_stage  +0.25    +0.11    0                    2 min
 layout-5         d3ba2df  jd_top    +0.51    +0.13    0                    8 min
+layout-6         0044c20  jd_top    +0.44    +0.13    0                    7 min
 ================ ======== ========= ======== ======== ==================== =======
 
 Times are the whole flow of the level with eight threads. The one violation
@@ -83,13 +84,21 @@ found three faults:
   bypass registers, in a region over the hub with the registers and stage 4's
   tap clamps. The taps' first buffers now stand beside their pins.
 - lvs: u_stage3 and u_stage4 (R180) lay one partition width and height away
-  from their places in the GDS. KLayout's DEF reader turns a FOREIGN macro
-  about its origin unless the LEF states one; the abstracts now say
-  ORIGIN 0 0.
+  from their places in the GDS. A first fix, an explicit ORIGIN in the
+  abstracts, rested on a test that had also changed the LEF's path, and
+  layout-5's GDS was as wrong as before. The cause was the path: the DEF
+  reader looks for a relative LEF path beside the DEF, found no abstract of the
+  partition and said so only in a warning, and then turned the R180 instances
+  about their corners. The GDS merge now gets absolute paths, and the ORIGIN
+  line is gone again.
 - crossings: rst_n and ring_rst_n reach the partitions' reset pins, which are
   no flip-flops. Each partition releases its resets through its own
   synchronizer, which its own sign-off checks, and the top now lists those
   pins with that reason.
 
 The run was stopped after these results, since its GDS was wrong, and the top
-was built again as layout-5.
+was built again as layout-5, whose own sign-off run found the same GDS fault
+and also four antenna faults at u_stage1's inputs (Metal4 ratios of 216 to 315
+against 200, where the router's own check had found none). Layout-6 has
+absolute paths in the GDS merge and an antenna diode beside each of the 356
+partition inputs.

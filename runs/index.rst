@@ -23,7 +23,29 @@ util-1      b93c6af  jd_stage route              +0.41        0       +0.14  -  
 util-1      b93c6af  jd_top   tree, global route -1.24 clk    -       +0.11  0 / 0        -            die 3,567.36 x 2,740.50 um top_utilization.rst
 ci-3        b93c6af  jd_stage route, extracted   -0.45        -8.29   +0.17  -            0            die 1,751.52 x 1,028.16 um (CI trial, below)
 ci-3        b93c6af  jd_top   route              -1.90 est.   -3.79   +0.14  0            4            die 3,586.56 x 2,755.62 um (CI trial, below)
+stage-eco-1 ff293fd  jd_stage ECO, extracted     +0.10        0       +0.10  -            0            die 1,751.52 x 1,028.16 um closure.rst
+sof-stage-1 ff293fd  jd_stage sign-off           -0.032 s/o   -0.061  +0.119 -            0            power 60.3 mW              closure.rst
+exp-base    90ed3d4  jd_stage global route       -0.13 est.   -       -0.10  4,237        -            -                          channel_congestion.rst
+exp-A       90ed3d4  jd_stage global route       +0.28 est.   -       +0.01  341          -            -                          channel_congestion.rst
+exp-B       90ed3d4  jd_stage global route       +0.42 est.   -       -0.20  19           -            -                          channel_congestion.rst
+layout-2    3260b80  jd_stage ECO, extracted     +0.22        0       +0.12  -            0            die 1,751.52 x 1,028.16 um closure.rst
+layout-2    3260b80  jd_top   ECO, extracted     +0.74        0       +0.14  16           1            die 3,586.56 x 2,755.62 um closure.rst
+layout-3    f2c0eeb  jd_top   ECO, extracted     +0.24        0       +0.13  -            0            die 3,586.56 x 2,755.62 um closure.rst
+layout-4    912b96b  jd_stage ECO, extracted     +0.25        0       +0.11  40           0            die 1,756.80 x 1,031.94 um closure.rst
+sof-top-1   912b96b  jd_top   sign-off           met, 69/69   0       met    -            -            -                          closure.rst
+layout-5    d3ba2df  jd_top   ECO, extracted     +0.51        0       +0.13  7            0            die 3,597.12 x 2,766.96 um closure.rst
+own-2       d3ba2df  both     own checks         +0.25 flat   0       +0.10  -            -            -                          closure.rst
+layout-6    0044c20  jd_top   ECO, extracted     +0.44        0       +0.13  -            0            die 3,597.12 x 2,766.96 um closure.rst
+mutants-2   d150778  jd_top   mutants            -            -       -      -            -            -                          mutants_2.rst
+mutants-stg 3919152  jd_stage mutants            -            -       -      -            -            -                          mutants_stage.rst
 =========== ======== ======== ================== ============ ======= ====== ============ ============ ========================== =======================
+
+From stage-eco-1 on, setup is at the slow corner and hold at the fast one.
+"s/o" marks a figure of the sign-off command; "flat" one of the project's flat
+timing. The layouts from layout-2 on were made with eight threads, the top of
+layout-6 with six. GR overflow is in tracks over the adjusted capacity.
+Layout-5's GDS had u_stage3 and u_stage4 out of place (see closure.rst), so
+its layout was rebuilt as layout-6 and its sign-off run stopped.
 
 The placed figures of placed-1 are the worst of func4, func2 and shift. In
 shift the partition has +2.42 ns and the top +0.37 ns. The routed partition of
