@@ -141,8 +141,9 @@ The channels and the north margin are kept out for the top's cells, which a
 full band would otherwise spread there, far from their SRAMs and the hub.
 Three spots stay open:
 
-- the east end of the row channel between stages 1 and 2, from one plain
-  channel west of the hub to the central channel,
+- the east end of the row channel between stages 1 and 2, the last 400 um
+  before the central channel, which also hold the taps' first buffers and
+  u_stage2's input diodes,
 - the north margin over the hub, one plain channel wider on each side,
 - the always-on rows of the clamp at the north end of the central channel.
 

@@ -335,6 +335,11 @@ set core_north [microns [$core yMax]]
 set link_west [expr {$hub_west - $channel_x}]
 set link_east [expr {$hub_east + $channel_x}]
 set row_east [expr {$left_x + $stage_width}]
+# The row spot also holds the taps' first buffers and u_stage2's input
+# diodes. At the hub's width it ran full, and the routed repair legalized a
+# buffer of u_stage2's up_kind into the north margin, a millimetre away, whose
+# wire then broke the antenna rule at the pin (ratio 883 against 200).
+set row_spot_west [expr {min($link_west, $row_east - 400.0)}]
 set row_south [expr {$lower_y + $stage_height + $stage_keep_out}]
 set row_north [expr {$upper_y - $stage_keep_out}]
 set clamp_west [expr {$left_x + $stage_width + $stage_keep_out}]
@@ -342,7 +347,7 @@ set clamp_east [expr {$right_x - $stage_keep_out}]
 set clamp_south [expr {$clamp_y - $row_height}]
 set margin_south [expr {$upper_y + $stage_height + $stage_keep_out}]
 keep_out $core_west [expr {$lower_y - $stage_keep_out}] $core_east $row_south
-keep_out $core_west $row_south $link_west $row_north
+keep_out $core_west $row_south $row_spot_west $row_north
 keep_out $row_east $row_south $core_east $row_north
 keep_out $core_west $row_north $core_east $clamp_south
 keep_out $core_west $clamp_south $clamp_west $margin_south
