@@ -108,6 +108,49 @@ proc set_wire_values {} {
 set limit_margin 15
 set routed_setup_margin 0.2
 
+# The partition's abstract gives its inputs' gate areas. Sign-off's antenna
+# check found Metal4 ratios of 216 to 315 against 200 at four of u_stage1's
+# inputs, where the router's own check found none, so every net into a
+# partition input gets a diode beside the pin. Repairs that buffer such a net
+# leave the diode on the driver's side, so the ECO stage adds the missing ones
+# again after its repair.
+proc add_input_diodes {prefix} {
+  set block [ord::get_db_block]
+  set diode [[ord::get_db] findMaster sg13g2_antennanp]
+  set added 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] || [[$inst getMaster] getName] ne "jd_stage"} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || ![$iterm isInputSignal] || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      set protected 0
+      foreach load [$net getITerms] {
+        if {[[[$load getInst] getMaster] getName] eq "sg13g2_antennanp"} {
+          set protected 1
+        }
+      }
+      if {$protected} {
+        continue
+      }
+      set pin [$iterm getBBox]
+      set pin_name [regsub -all {\W} [[$iterm getMTerm] getName] _]
+      set cell [odb::dbInst_create $block $diode ${prefix}_[$inst getName]_$pin_name]
+      incr added
+      [$cell findITerm A] connect $net
+      $cell setLocation [$pin xMin] [$pin yMin]
+      $cell setPlacementStatus PLACED
+    }
+  }
+  global_connect
+  detailed_placement
+  check_placement -verbose
+  puts "$added antenna diodes beside the partitions' inputs"
+}
+
 proc write_checkpoint {name} {
   global results
   write_db $results/$name.odb

@@ -24,6 +24,13 @@ if {[info exists ::env(ROUTED_REPAIR)] && $::env(ROUTED_REPAIR) ne ""} {
   detailed_route -output_drc $reports/5_eco_drc.rpt
 }
 
+# the diodes of partition inputs whose nets the repair has split
+if {$level eq "jd_top"} {
+  global_route -start_incremental
+  add_input_diodes antenna_eco
+  global_route -end_incremental
+}
+
 # fill again, and the supplies of every new cell
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect

@@ -4,35 +4,9 @@ set ::clock_tree_built 1
 open_design $results/4_cts.odb
 set_wire_values
 
-# A diode beside every partition input
-# The partition's abstract gives its inputs' gate areas. Sign-off's antenna
-# check found Metal4 ratios of 216 to 315 against 200 at four of u_stage1's
-# inputs, where the router's own check found none, so every partition input of
-# the top gets a diode before its wires are laid.
+# A diode beside every partition input of the top
 if {$level eq "jd_top"} {
-  set block [ord::get_db_block]
-  set diode [[ord::get_db] findMaster sg13g2_antennanp]
-  set diodes 0
-  foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock] || [[$inst getMaster] getName] ne "jd_stage"} {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || ![$iterm isInputSignal] || [$net getSigType] ne "SIGNAL"} {
-        continue
-      }
-      set pin [$iterm getBBox]
-      set cell [odb::dbInst_create $block $diode antenna_diode_[incr diodes]]
-      [$cell findITerm A] connect $net
-      $cell setLocation [$pin xMin] [$pin yMin]
-      $cell setPlacementStatus PLACED
-    }
-  }
-  global_connect
-  detailed_placement
-  check_placement -verbose
-  puts "$diodes antenna diodes beside the partitions' inputs"
+  add_input_diodes antenna_route
 }
 
 # global route
