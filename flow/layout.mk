@@ -78,3 +78,28 @@ power-taps-bad: $(BUILD)/$(TOP)/2_pdn.odb
 	$(LAYOUT) -exit -no_init -log $(taps_bad_log) scripts/power_taps.tcl
 	grep -q '^FAIL: VDD_SW has 3 taps, 4 wanted' $(taps_bad_log)
 	grep -q '^FAIL: VDD tap at .* on TopMetal1' $(taps_bad_log)
+
+# supply rails of the partitions, from the top's GDS against its DEF
+RAILS_GDS ?= $(BUILD)/$(TOP)/final/$(TOP).gds
+RAILS_DEF ?= $(BUILD)/$(TOP)/final/$(TOP).def
+RAILS_LEF ?= $(BUILD)/$(STAGE)/views/$(STAGE).lef
+RAILS_OUT ?= $(BUILD)/$(TOP)/rails
+
+.PHONY: check-rails check-rails-bad
+check-rails: $(RAILS_GDS) $(RAILS_DEF) $(RAILS_LEF)
+	@mkdir -p $(RAILS_OUT)
+	$(PYTHON_EXE) scripts/check_rails.py $(RAILS_GDS) $(RAILS_DEF) $(RAILS_LEF) | tee $(RAILS_OUT)/check_rails.log
+
+# Both spoils go into one run, because each extraction takes about ten
+# minutes. Every line but the two spoiled ones must still be ok.
+rails_bad_log = $(RAILS_OUT)/bad/check_rails.log
+check-rails-bad: $(RAILS_GDS) $(RAILS_DEF) $(RAILS_LEF)
+	@mkdir -p $(RAILS_OUT)/bad
+	$(PYTHON_EXE) tests/cases/spoil_rails.py trunk $(RAILS_GDS) $(RAILS_OUT)/bad/no_trunk.gds
+	$(PYTHON_EXE) tests/cases/spoil_rails.py supply $(RAILS_DEF) $(RAILS_OUT)/bad/stage3_on_vdd.def
+	! $(PYTHON_EXE) scripts/check_rails.py $(RAILS_OUT)/bad/no_trunk.gds $(RAILS_OUT)/bad/stage3_on_vdd.def \
+	  $(RAILS_LEF) > $(rails_bad_log)
+	grep -q '^rail VDD_SW .* pieces=2 .* FAIL$$' $(rails_bad_log)
+	grep -q '^u_stage3 VDD layout=VDD_SW database=VDD wanted=VDD_SW .* FAIL$$' $(rails_bad_log)
+	test $$(grep -c ' ok$$' $(rails_bad_log)) -eq 5
+	grep -q '^RAILS FAIL$$' $(rails_bad_log)
