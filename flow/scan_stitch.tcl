@@ -135,6 +135,25 @@ proc stitch_scan_chains {} {
     }
   }
 
+  # Where the scan input feeds a partition (the top), the partitions keep their
+  # joins from the RTL, scan_in to u_stage1 to u_stage4, and the level's own
+  # flops follow the last partition's clamped scan output. The equivalence
+  # check then finds every partition scan input where the RTL has it. The
+  # level's part of such a chain runs back toward the ports.
+  set after_partitions {}
+  dict for {index members} $chains {
+    set partition_fed 0
+    foreach iterm [[[$block findBTerm "scan_in\[$index\]"] getNet] getITerms] {
+      if {[[[$iterm getInst] getMaster] isBlock]} {
+        set partition_fed 1
+      }
+    }
+    if {$partition_fed} {
+      dict set chains $index [lreverse $members]
+      lappend after_partitions $index
+    }
+  }
+
   # A chain must not end on a synchronizer's first stage, whose output would
   # then reach the port or the next partition beside the second stage.
   dict for {index members} $chains {
@@ -169,6 +188,15 @@ proc stitch_scan_chains {} {
     set head [[$block findBTerm "scan_in\[$index\]"] getNet]
     set previous_net $head
     lassign [scan_center [[$block findBTerm "scan_in\[$index\]"] getBBox]] last_x last_y
+    if {$index in $after_partitions} {
+      # the level's flops start from the net that drives scan_out, and the
+      # last of them takes over the port
+      set output [$block findBTerm "scan_out\[$index\]"]
+      set previous_net [$output getNet]
+      set head $previous_net
+      $output disconnect
+      lassign [scan_center [$output getBBox]] last_x last_y
+    }
     set wire 0
     foreach inst $members {
       set scan_data [$inst findITerm SCD]
@@ -190,19 +218,11 @@ proc stitch_scan_chains {} {
       set last_y $y
     }
 
-    # the chain's end: the next partition's input, else the level's output
-    set partition_pins {}
-    foreach iterm [$head getITerms] {
-      if {[[[$iterm getInst] getMaster] isBlock] && [[$iterm getMTerm] getName] eq "scan_in\[$index\]"} {
-        lappend partition_pins $iterm
-      }
-    }
-    if {[llength $partition_pins]} {
-      foreach iterm $partition_pins {
-        $iterm disconnect
-        $iterm connect $previous_net
-        lassign [scan_center [[$iterm getInst] getBBox]] x y
-      }
+    # the chain's end: the port taken over, else the level's output
+    if {$index in $after_partitions} {
+      set output [$block findBTerm "scan_out\[$index\]"]
+      $output connect $previous_net
+      lassign [scan_center [$output getBBox]] x y
     } else {
       set output [$block findBTerm "scan_out\[$index\]"]
       set output_net [$output getNet]
