@@ -195,6 +195,8 @@ proc stitch_scan_chains {} {
       set previous_net [$output getNet]
       set head $previous_net
       $output disconnect
+      # the net keeps the port's name, which a netlist would join to the port
+      $previous_net rename "scan_clamped_$index"
       lassign [scan_center [$output getBBox]] last_x last_y
     }
     set wire 0
