@@ -36,6 +36,15 @@ sof-top-1   912b96b  jd_top   sign-off           met, 69/69   0       met    -  
 layout-5    d3ba2df  jd_top   ECO, extracted     +0.51        0       +0.13  7            0            die 3,597.12 x 2,766.96 um closure.rst
 own-2       d3ba2df  both     own checks         +0.25 flat   0       +0.10  -            -            -                          closure.rst
 layout-6    0044c20  jd_top   ECO, extracted     +0.44        0       +0.13  -            0            die 3,597.12 x 2,766.96 um closure.rst
+sof-stage-2 912b96b  jd_stage sign-off           +0.349 s/o   0       +0.099 -            0            power 60.6 mW, IR 0.088%   signoff_runs.rst
+layout-7    1df28d1  jd_top   ECO, extracted     +0.74        0       +0.13  -            0            die 3,597.12 x 2,766.96 um closure.rst
+layout-8    3168599  jd_top   ECO, extracted     +0.74        0       +0.13  -            0            die 3,597.12 x 2,766.96 um closure.rst
+sof-top-4   3168599  jd_top   sign-off, part     met, 69/69   0       met    -            -            -                          signoff_runs.rst
+ci-5        3168599  both     CI from a clone    -            -       -      -            -            -                          (28 passed, 0 failed)
+own-4       3168599  both     own checks         +0.25 flat   0       +0.10  -            -            -                          signoff_runs.rst
+layout-9    ad8a69a  jd_top   ECO, extracted     +1.01        0       +0.13  -            0            die 3,597.12 x 2,766.96 um signoff_runs.rst
+sof-stage-3 912b96b  jd_stage sign-off, PASS     +0.349 s/o   0       +0.099 -            0            power 60.6 mW, IR 0.088%   signoff_runs.rst
+layout-10   dcf740f  jd_top   ECO, extracted     +1.03        0       +0.13  -            0            die 3,597.12 x 2,766.96 um signoff_runs.rst
 mutants-2   d150778  jd_top   mutants            -            -       -      -            -            -                          mutants_2.rst
 mutants-stg 3919152  jd_stage mutants            -            -       -      -            -            -                          mutants_stage.rst
 =========== ======== ======== ================== ============ ======= ====== ============ ============ ========================== =======================

@@ -1,0 +1,15 @@
+name,figure,value
+jd_stage,bench_field_interval_cycles,5888
+jd_stage,cell_area_um2,860427
+jd_stage,core_area_um2,1.75272e+06
+jd_stage,die_area_um2,1.81291e+06
+jd_stage,excepted_endpoints,820
+jd_stage,exceptions,12
+jd_stage,hold_slack_ns,0.099446
+jd_stage,max_delays_ns,8
+jd_stage,period_ns,8
+jd_stage,power_mw,60.5848
+jd_stage,setup_slack_ns,0.349493
+jd_stage,synth_cells,36542
+jd_stage,timed_endpoints,49528
+jd_stage,wire_length_um,2.54592e+06

@@ -1,0 +1,91 @@
+Sign-off runs of the final layouts
+===================================
+
+sof-stage-3: the partition signed off
+-------------------------------------
+
+The partition of layout-4 (commit 912b96b for the layout, with the bench of
+3919152) was run through the whole sign-off command with ``--record``, which
+wrote its figures to ``runs/signoff.csv``. It closed with SIGNOFF PASS::
+
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  design       14 of 14 items passed, 2 s
+    PASS  size         2 of 2 items passed, 12 s
+    PASS  structure    6 of 6 items passed, 37 s
+    PASS  antenna      1 of 1 items passed, 106 s
+    PASS  placement    3 of 3 items passed, 107 s
+    PASS  equiv        6 of 6 items passed, 121 s
+    PASS  grid         7 of 7 items passed, 214 s
+    PASS  bench        14 of 14 items passed, 618 s
+    PASS  crossings    10 of 10 items passed, 619 s
+    PASS  routing      6 of 6 items passed, 1234 s
+    PASS  lvs          11 of 11 items passed, 1881 s
+    PASS  coverage     3 of 3 items passed, 1964 s
+    PASS  electrical   28 of 28 items passed, 2053 s
+    PASS  parasitics   3 of 3 items passed, 2055 s
+    PASS  corners      15 of 15 items passed, 2058 s
+    PASS  slack        60 of 60 items passed, 2059 s
+    PASS  macros       11 of 11 items passed, 3453 s
+    PASS  power        4 of 4 items passed, 3453 s
+    PASS  rtl          7 of 7 items passed, 3809 s
+    PASS  exceptions   3 of 3 items passed, 4445 s
+    PASS  constrained  26 of 26 items passed, 4446 s
+    PASS  clocks       24 of 24 items passed, 4447 s
+    PASS  sdc          30 of 30 items passed, 4448 s
+    PASS  ir           2 of 2 items passed, 4591 s
+    PASS  drc          3 of 3 items passed, 5164 s
+    PASS  gatesim      20 of 20 items passed, 5272 s
+    PASS  mutants      2 of 2 items passed, 5611 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    N/A   goals        no [[goal]] has a bound
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       14 figures were written to runs/signoff.csv, not compared
+    figures: bench_field_interval_cycles=5888 synth_cells=36542 die_area_um2=1.8129e+06 core_area_um2=1.7527e+06 cell_area_um2=8.6043e+05 wire_length_um=2.5459e+06 power_mw=60.585 period_ns=8 setup_slack_ns=0.34949 hold_slack_ns=0.099446 timed_endpoints=49528 exceptions=12 excepted_endpoints=820 max_delays_ns=8
+    SIGNOFF PASS jd_stage: 28 passed; not applicable: frozen, rebuilt, levels, goals, faults, record
+
+============================ ======================================
+figure                       value
+============================ ======================================
+setup slack, slow corner     +0.349 ns (func4 and func2), +2.04 ns (shift)
+hold slack, fast corner      +0.099 ns
+clock latency, skew          1.80 ns, 0.33 ns; port skew 0.12 ns
+power (workload)             60.6 mW, of which 11.0 mW in the SRAMs
+static IR drop               0.088% (1.06 mV), at its pins
+lines and branches covered   99.7% and 99.6%
+mutants                      26 of 30, control 19 of 20
+placed cells                 46,521, 7,896 of them flops
+router violations, DRC       0 and 0
+============================ ======================================
+
+The partition's IR drop is taken from its own TopMetal1 pins, as the
+sign-off command does for a block without pads; the top's run adds the drop
+from the taps to those pins.
+
+The top
+-------
+
+sof-top-4 ran on layout-8 (commit 3168599). It passed lock, design, size,
+structure, bench, crossings, antenna, coverage, placement, parasitics,
+electrical, corners, slack (69 of 69 items), grid, exceptions, constrained,
+clocks, sdc, gatesim, power and macros, and failed two checks on one cause::
+
+    FAIL  equiv        5 of 6 items passed, 3078 s
+            fail macros: 4 of 2214 macro inputs differ from the synthesised netlist: u_stage1/scan_in[0],
+            u_stage1/scan_in[1], u_stage1/scan_in[2], u_stage1/scan_in[3]
+    FAIL  rtl          4 of 6 items passed, 3426 s
+            error registers: 636 of 9248 registers' next states are undecided, with differences elsewhere
+
+Stitching had put the top's own flops between the scan_in ports and
+u_stage1, where the RTL joins the ports to u_stage1 directly. The top's chains
+now keep the RTL's joins into the partitions, and the top's flops follow
+stage 4's clamped scan output (layout-9). The run was stopped at that point;
+its DRC, LVS and IR checks had not finished.
+
+sof-top-5 on layout-9 found at once, in structure, that scan_out[0] to [3]
+had two drivers: the net of stage 4's clamps had kept the port's name after
+the port moved to the top's last chain flop, and a netlist joins a net of the
+port's name to the port. The project's flat timing refused the same netlist
+(four drivers without extracted wires). The net is now renamed (layout-10,
+commit dcf740f), and sof-top-6 runs on layout-10.
