@@ -368,6 +368,9 @@ Test
 Every flop is a scan flop. Chains are grouped by clock domain and stitched by
 placement at each level: chains 0 to 2 on clk and chain 3 on ring_clk. A
 partition's scan_in pins stand with its ``up_`` pins and its scan_out pins with its
-``dn_`` pins, so the top's chains run through all four stages in order. No chain
-ends on a synchronizer's first stage. Clock gates are ``sg13g2_slgcp_1``
+``dn_`` pins, so the top's chains run through all four stages in order. At
+the top each chain runs from its scan_in port through u_stage1 to u_stage4,
+as the RTL joins them, and then through the top's own flops, from stage 4's
+clamped scan output back to the scan_out port. No chain ends on a
+synchronizer's first stage. Clock gates are ``sg13g2_slgcp_1``
 behind ``jd_clock_gate``, with the test enable on scan_en.
