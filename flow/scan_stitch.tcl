@@ -48,6 +48,20 @@ proc scan_net_of {block iterm} {
   return $net
 }
 
+# a flop whose reset pin is driven by logic, not by a tie cell
+proc scan_flop_has_reset {inst} {
+  set reset [$inst findITerm RESET_B]
+  if {$reset eq "NULL" || [$reset getNet] eq "NULL"} {
+    return 0
+  }
+  foreach iterm [[$reset getNet] getITerms] {
+    if {[$iterm isOutputSignal] && [string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} {
+      return 0
+    }
+  }
+  return 1
+}
+
 proc scan_center {box} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
@@ -174,6 +188,27 @@ proc stitch_scan_chains {} {
       set moved [lindex $members $position]
       set members [lreplace $members $position $position]
       lappend members $moved
+      dict set chains $index $members
+    }
+  }
+
+  # Where the level's last flop drives scan_out, it must be one that a reset
+  # clears, or the port stays unknown after reset until data reaches that flop.
+  foreach index $after_partitions {
+    set members [dict get $chains $index]
+    set last [expr {[llength $members] - 1}]
+    for {set position $last} {$position >= 0} {incr position -1} {
+      set candidate [lindex $members $position]
+      if {[scan_flop_has_reset $candidate] && ![regexp {(^|\.)first_stage(\$|$)} [$candidate getName]]} {
+        break
+      }
+    }
+    if {$position < 0} {
+      error "scan: chain $index has no flop with a reset to end on"
+    }
+    if {$position != $last} {
+      set members [lreplace $members $position $position]
+      lappend members $candidate
       dict set chains $index $members
     }
   }

@@ -45,9 +45,15 @@ own-4       3168599  both     own checks         +0.25 flat   0       +0.10  -  
 layout-9    ad8a69a  jd_top   ECO, extracted     +1.01        0       +0.13  -            0            die 3,597.12 x 2,766.96 um signoff_runs.rst
 sof-stage-3 912b96b  jd_stage sign-off, PASS     +0.349 s/o   0       +0.099 -            0            power 60.6 mW, IR 0.088%   signoff_runs.rst
 layout-10   dcf740f  jd_top   ECO, extracted     +1.03        0       +0.13  -            0            die 3,597.12 x 2,766.96 um signoff_runs.rst
+own-6       dcf740f  both     own checks         +0.25 flat   0       +0.11  -            -            -                          signoff_runs.rst
 mutants-2   d150778  jd_top   mutants            -            -       -      -            -            -                          mutants_2.rst
 mutants-stg 3919152  jd_stage mutants            -            -       -      -            -            -                          mutants_stage.rst
 =========== ======== ======== ================== ============ ======= ====== ============ ============ ========================== =======================
+
+RTL freeze: the RTL is frozen at commit e2c4b37, the last commit that
+changed ``rtl/``. None of the runs from stage-eco-1 on called for an RTL
+change; what they found lay in the floorplan, the flow, the constraints and
+the bench. CI checks coverage from here on.
 
 From stage-eco-1 on, setup is at the slow corner and hold at the fast one.
 "s/o" marks a figure of the sign-off command; "flat" one of the project's flat

@@ -89,3 +89,25 @@ the port moved to the top's last chain flop, and a netlist joins a net of the
 port's name to the port. The project's flat timing refused the same netlist
 (four drivers without extracted wires). The net is now renamed (layout-10,
 commit dcf740f), and sof-top-6 runs on layout-10.
+
+The project's own checks on layout-10 (own-6)
+---------------------------------------------
+
+``make`` ran each target on layout-10 beside the sign-off run:
+
+======================= =========================================================
+target                  result
+======================= =========================================================
+check-floorplan-top     25 passed, 0 failed
+power-taps              6 VDD, 6 VSS and 4 VDD_SW taps on TopMetal2, TAPS PASS
+flat-timing             setup +0.251 ns (func4, func2) and +2.322 ns (shift) at
+                        slow, hold +0.111 ns at fast, no unconstrained endpoint
+port-clocks             top clk port registers within 0.30 ns of each other by
+                        port group, partition within 0.19 ns
+equivalence-final-top   EQUIVALENT, with scan_en low and scan_out left out
+handoff                 both levels' GDS, DEF, LEF, Liberty of three corners,
+                        netlist, SPEF and SDC of each mode, and the UPF
+======================= =========================================================
+
+Flat timing reads the flow's extraction at the nominal capacitance, so its
+figures stand below sign-off's slow corner by the margin that the flow keeps.
