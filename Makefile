@@ -169,11 +169,14 @@ flat_dir = $(TIMING_CHECKS)/flat
 port_clocks_dir = $(TIMING_CHECKS)/port_clocks
 
 # flat timing: $(1) results, $(2) corner, $(3) more variables
-flat_timing = $(call layout_env,$(TOP)) RESULTS=$(1) CORNER=$(2) $(3) \
+flat_timing = $(call layout_env,$(TOP)) RESULTS=$(1) CORNER=$(2) \
+	STAGE_NETLIST=$(BUILD)/$(STAGE)/final/$(STAGE).v TOP_NETLIST=$(BUILD)/$(TOP)/final/$(TOP).v \
+	STAGE_SPEF=$(BUILD)/$(STAGE)/final/$(STAGE).spef TOP_SPEF=$(BUILD)/$(TOP)/final/$(TOP).spef $(3) \
 	$(LAYOUT) -exit -no_init -threads $(LAYOUT_THREADS) -log $(1)/logs/flat_$(2).log scripts/flat_timing.tcl
 
 # port clocks: $(1) level, $(2) results, $(3) more variables
-port_clocks = $(call layout_env,$(1)) RESULTS=$(2) SDC=$(LAYOUT_SDC_$(1)) $(3) \
+port_clocks = $(call layout_env,$(1)) RESULTS=$(2) SDC=$(LAYOUT_SDC_$(1)) \
+	CHECKPOINT=$(BUILD)/$(1)/6_final.odb SPEF=$(BUILD)/$(1)/final/$(1).spef $(3) \
 	$(LAYOUT) -exit -no_init -threads $(LAYOUT_THREADS) -log $(2)/logs/port_clocks.log scripts/port_clocks.tcl
 
 .PHONY: flat-timing flat-timing-bad port-clocks port-clocks-bad

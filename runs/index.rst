@@ -46,6 +46,8 @@ layout-9    ad8a69a  jd_top   ECO, extracted     +1.01        0       +0.13  -  
 sof-stage-3 912b96b  jd_stage sign-off, PASS     +0.349 s/o   0       +0.099 -            0            power 60.6 mW, IR 0.088%   signoff_runs.rst
 layout-10   dcf740f  jd_top   ECO, extracted     +1.03        0       +0.13  -            0            die 3,597.12 x 2,766.96 um signoff_runs.rst
 own-6       dcf740f  both     own checks         +0.25 flat   0       +0.11  -            -            -                          signoff_runs.rst
+layout-11   c1ea5d9  jd_top   ECO, extracted     +0.81        0       +0.13  -            0            die 3,597.12 x 2,766.96 um signoff_runs.rst
+own-7       c1ea5d9  both     own checks         +0.25 flat   0       +0.11  -            -            -                          signoff_runs.rst
 mutants-2   d150778  jd_top   mutants            -            -       -      -            -            -                          mutants_2.rst
 mutants-stg 3919152  jd_stage mutants            -            -       -      -            -            -                          mutants_stage.rst
 =========== ======== ======== ================== ============ ======= ====== ============ ============ ========================== =======================

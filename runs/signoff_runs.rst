@@ -111,3 +111,35 @@ handoff                 both levels' GDS, DEF, LEF, Liberty of three corners,
 
 Flat timing reads the flow's extraction at the nominal capacitance, so its
 figures stand below sign-off's slow corner by the margin that the flow keeps.
+
+Layout-10 and layout-11
+-----------------------
+
+sof-top-6 ran on layout-10. By the time this record was written it had
+passed 23 checks, equiv among them, and failed none; rtl, drc, lvs, ir and
+mutants were still running. On the same layout the project's four-state reset
+check and domain-off run found scan_out[0] to [2] unknown after reset: with the
+top's flops after the partitions, those chains ended on data flops without a
+reset. Layout-11 (commit c1ea5d9) ends every such chain on a flop that a reset
+clears. Its own checks (own-7):
+
+======================= =========================================================
+target                  result
+======================= =========================================================
+xsim                    XSIM PASS on the RTL and the final netlists, with
+                        pwr_off_req low and high
+domain-off              DOMAIN-OFF PASS: 9 outputs of jd_top known in 36,068
+                        cycles, 2,675 ring beats read with none unknown, five
+                        fields equal to the model
+shift                   every chain at its stitched length at both levels
+check-floorplan-top     25 passed, 0 failed
+equivalence-final-top   EQUIVALENT
+flat-timing             setup +0.251 ns (func4, func2) and +1.670 ns (shift) at
+                        slow, hold +0.114 ns at fast
+======================= =========================================================
+
+The flat-timing and port-clocks targets first read each level's files from
+fixed paths under build/. make now passes the files of its own build folder,
+and the figures above were taken that way from layout-11's files.
+
+Layout-11 has not been through the sign-off command yet.

@@ -12,11 +12,15 @@ the chip's power controller cuts when a slot carries eight codes or fewer.
 
 The partition `jd_stage` is **signed off**: the sign-off command gives it
 SIGNOFF PASS in all three modes (run sof-stage-3). The top `jd_top` is **not
-signed off yet**: its last complete checks pass (sof-top-4), and the run of its
-final layout is recorded in `runs/signoff_runs.rst` with every open item in
-`signoff/pending`. RTL freeze is declared at commit e2c4b37 (see below). CI
-(`bash .ci/run`) closed with "28 passed, 0 failed" from a fresh clone of
-commit 3168599, in 29 minutes with four threads.
+signed off yet**. On layout-10 the sign-off command had passed 23 checks and
+failed none when this README was written, with rtl, drc, lvs, ir and
+mutants still running (sof-top-6). The final layout, layout-11, changes which
+flop ends three of the top's scan chains, so that scan_out is known after
+reset, and with it the placement's details; it has passed the project's own checks (own-7) but has not yet
+been through the sign-off command. Both items stand in `signoff/pending`.
+RTL freeze is declared at commit e2c4b37 (see below). CI (`bash .ci/run`)
+closed with "28 passed, 0 failed" from a fresh clone of commit 3168599, in
+29 minutes with four threads.
 
 ## Targets and results
 
@@ -30,9 +34,9 @@ for hold, unless the row says otherwise.
 | testbench on the RTL and netlists | every run passes | 10 of 10 runs on the RTL; 80 of 80 gate-level runs at each level | sof-stage-3, sof-top-4 | met |
 | mutants | 26 of 30, 14 of 20 in control | top 26 of 30 (control 18 of 20), partition 26 of 30 (control 19 of 20) | mutants-2, mutants-stg, sof-stage-3 | met |
 | coverage | 90% of lines and branches | partition 99.7% and 99.6%; passes at the top | sof-stage-3, sof-top-4 | met |
-| clocks 8.0 / 50 / 40 ns, uncertainty 0.25 / 0.05 ns, port delays, slow and fast corners, every mode | slack not negative | partition +0.349 ns setup, +0.099 ns hold, 60 of 60 items; top 69 of 69 items with the partition's views | sof-stage-3, sof-top-4 | met |
-| flat timing across the hierarchy | slack not negative | setup +0.25 ns (func4, func2) and +1.37 ns (shift) at slow, hold +0.10 ns at fast, nominal wires | own-4 (3168599) | met |
-| slew, load and fanout limits | Liberty's and the SDC's | 28 of 28 items at each level | sof-stage-3, sof-top-4 | met |
+| clocks 8.0 / 50 / 40 ns, uncertainty 0.25 / 0.05 ns, port delays, slow and fast corners, every mode | slack not negative | partition +0.349 ns setup, +0.099 ns hold, 60 of 60 items; top 69 of 69 items with the partition's views | sof-stage-3, sof-top-6 | met |
+| flat timing across the hierarchy | slack not negative | setup +0.25 ns (func4, func2) and +1.67 ns (shift) at slow, hold +0.11 ns at fast, nominal wires | own-7 (c1ea5d9) | met |
+| slew, load and fanout limits | Liberty's and the SDC's | 28 of 28 items at each level | sof-stage-3, sof-top-6 | met |
 | cells | 24,000 a partition and 28,000 in the top, planned | 46,521 placed a partition and about 48,000 in the top (about 234,000 in all) | sof-stage-3, layout-10 | planned size corrected |
 | die | rectangle at 1.3:1, long side south | 3,597.12 x 2,766.96 um, 1.300 | layout-10 (dcf740f) | met |
 | utilization | 63% in the partition, 62% in the top | 63.0% and 61.4% at the floorplan | layout-4, layout-10 | met |
@@ -40,13 +44,13 @@ for hold, unless the row says otherwise.
 | pins and layers | streams south, ring and power control west; partition to TopMetal1, top to TopMetal2 | held by the floorplan check, 22 and 25 items | own-4 | met |
 | feed taps | 6 VDD, 6 VSS, 4 VDD_SW on TopMetal2 | 6, 6 and 4, the switched ones over u_stage3 and u_stage4 | own-4 | met |
 | supplies hooked | every supply pin on its net, each net in one piece | grid check passes at both levels; every rail one piece from its taps | sof-stage-3, sof-top-4, own-4 | met |
-| static IR drop | within 2% per rail at 1.25 times full load (1.0% top, 0.6% partition at the workload) | partition 0.088%; top in sof-top-6 | sof-stage-3 | partition met |
-| full scan and clock gating | every flop scanned, gates with test enable | every chain flushed at its stitched length at both levels (top chains 13,154 / 13,150 / 13,150 / 1,363) | own-4 | met |
-| four-state reset check | no control output unknown after reset | passes on the RTL and the final netlists | own-4 | met |
-| domain-off four-state simulation | no always-on output or ring read-back unknown, two-stage result equal to the model | 5 fields equal to the model, 2,675 ring beats read, none unknown | own-4 | met |
-| equivalence | last netlist equal to the RTL | both levels' final netlists proved by the project's jobs; sign-off's own at the top in sof-top-6 | own-4 | met (own) |
-| LVS: u_stage1, u_stage2 on VDD, u_stage3, u_stage4 on VDD_SW | as stated | partition LVS passes; the rail check finds them so in the top's GDS and database; top LVS in sof-top-6 | sof-stage-3, own-4 | see sof-top-6 |
-| sign-off in func4, func2 and shift at both levels | SIGNOFF PASS | partition PASS; top see below | sof-stage-3 | partition met |
+| static IR drop | within 2% per rail at 1.25 times full load (1.0% top, 0.6% partition at the workload) | partition 0.088%; top still running in sof-top-6 | sof-stage-3 | partition met, top open |
+| full scan and clock gating | every flop scanned, gates with test enable | every chain flushed at its stitched length at both levels (top chains 13,154 / 13,150 / 13,150 / 1,363) | own-7 | met |
+| four-state reset check | no control output unknown after reset | passes on the RTL and the final netlists | own-7 | met |
+| domain-off four-state simulation | no always-on output or ring read-back unknown, two-stage result equal to the model | 5 fields equal to the model, 2,675 ring beats read, none unknown, 9 outputs known in 36,068 cycles | own-7 | met |
+| equivalence | last netlist equal to the RTL | both levels' final netlists proved by the project's jobs (own-4, own-7); sign-off's equiv passes at both levels | sof-stage-3, sof-top-6 | met |
+| LVS: u_stage1, u_stage2 on VDD, u_stage3, u_stage4 on VDD_SW | as stated | partition LVS passes; the rail check finds them so in the top's GDS and database (RAILS PASS on layouts 8 and 10); top LVS still running in sof-top-6 | sof-stage-3, own-4, own-6 | open at the top |
+| sign-off in func4, func2 and shift at both levels | SIGNOFF PASS | partition PASS; top not yet complete (see below) | sof-stage-3, sof-top-6 | partition met, top open |
 
 ## Sign-off
 
@@ -56,11 +60,14 @@ sign-off command (`signoff run signoff/NAME.toml --record`).
 | level | run | layout | verdict | open items |
 |---|---|---|---|---|
 | jd_stage | sof-stage-3 | layout-4 (912b96b) | SIGNOFF PASS, 28 checks | none |
-| jd_top | sof-top-4 | layout-8 (3168599) | stopped after 25 checks: 23 pass, equiv and rtl fail on u_stage1's scan joins | fixed in layout-9 and layout-10 |
-| jd_top | sof-top-6 | layout-10 (dcf740f) | see `runs/signoff_runs.rst` | see `signoff/pending` |
+| jd_top | sof-top-4 | layout-8 (3168599) | stopped after 25 checks: 23 passed, equiv and rtl failed on u_stage1's scan joins | fixed in layout-9 and layout-10 |
+| jd_top | sof-top-6 | layout-10 (dcf740f) | 23 checks passed, none failed, at the time of writing; rtl, drc, lvs, ir and mutants still running | see `runs/signoff_runs.rst` |
+| jd_top | - | layout-11 (c1ea5d9) | not yet run | `signoff/pending` |
 
-The project's own checks (`make -k signoff` runs them after the command) all
-passed on layout-8 (run own-4) and layout-10 (run own-6): floorplan and scan
+The project's own checks (`make -k signoff` runs them after the command)
+passed on layout-8 (run own-4) and on layout-11 (run own-7); on layout-10
+(own-6) the four-state reset check and the domain-off run found scan_out
+unknown after reset, which layout-11 mends. They cover the floorplan and scan
 targets, feed taps, the partitions' rails from the GDS (RAILS PASS on
 layout-8), clock arrival at port registers, flat timing at both corners in
 every mode, equivalence of both final netlists, scan shift through every
