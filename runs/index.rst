@@ -48,6 +48,7 @@ layout-10   dcf740f  jd_top   ECO, extracted     +1.03        0       +0.13  -  
 own-6       dcf740f  both     own checks         +0.25 flat   0       +0.11  -            -            -                          signoff_runs.rst
 layout-11   c1ea5d9  jd_top   ECO, extracted     +0.81        0       +0.13  -            0            die 3,597.12 x 2,766.96 um signoff_runs.rst
 own-7       c1ea5d9  both     own checks         +0.25 flat   0       +0.11  -            -            -                          signoff_runs.rst
+ci-6        de2debf  both     CI from a clone    -            -       -      -            -            -                          (28 passed, 0 failed)
 mutants-2   d150778  jd_top   mutants            -            -       -      -            -            -                          mutants_2.rst
 mutants-stg 3919152  jd_stage mutants            -            -       -      -            -            -                          mutants_stage.rst
 =========== ======== ======== ================== ============ ======= ====== ============ ============ ========================== =======================

@@ -19,8 +19,8 @@ flop ends three of the top's scan chains, so that scan_out is known after
 reset, and with it the placement's details; it has passed the project's own checks (own-7) but has not yet
 been through the sign-off command. Both items stand in `signoff/pending`.
 RTL freeze is declared at commit e2c4b37 (see below). CI (`bash .ci/run`)
-closed with "28 passed, 0 failed" from a fresh clone of commit 3168599, in
-29 minutes with four threads.
+closed with "28 passed, 0 failed" from a fresh clone of commit de2debf, in
+28 minutes with four threads and an empty HOME (run ci-6).
 
 ## Targets and results
 
