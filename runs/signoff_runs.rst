@@ -116,8 +116,21 @@ Layout-10 and layout-11
 -----------------------
 
 sof-top-6 ran on layout-10. By the time this record was written it had
-passed 23 checks, equiv among them, and failed none; rtl, drc, lvs, ir and
-mutants were still running. On the same layout the project's four-state reset
+passed 24 checks, equiv and mutants among them, and failed one; rtl, drc and
+lvs were still running::
+
+    FAIL  ir           2 of 3 items passed, 3870 s
+            fail drop/VSS: 1.0988 % (at most 1), 13.2 mV at u_stage2 (922.96, 2212.99)
+            note: static, with ideal supplies: VDD at the 6 points of power.sources; VDD_SW at the
+            4 points of power.sources; VSS at the 6 points of power.sources
+
+The worst point lies 54 um from u_stage2's only VSS tap. Each partition has
+two taps of its own rail but one of VSS, and its whole ground current, some
+56 mA at the workload, spreads from one TopMetal2 strap through the
+partition's own TopMetal1 pins, which run across the straps. VDD and VDD_SW
+stay within 1.0%. Not yet tried: wider TopMetal2 straps over the partitions,
+or the VSS taps of the band moved where the partitions' ground current meets
+them. On the same layout the project's four-state reset
 check and domain-off run found scan_out[0] to [2] unknown after reset: with the
 top's flops after the partitions, those chains ended on data flops without a
 reset. Layout-11 (commit c1ea5d9) ends every such chain on a flop that a reset

@@ -12,9 +12,10 @@ the chip's power controller cuts when a slot carries eight codes or fewer.
 
 The partition `jd_stage` is **signed off**: the sign-off command gives it
 SIGNOFF PASS in all three modes (run sof-stage-3). The top `jd_top` is **not
-signed off yet**. On layout-10 the sign-off command had passed 23 checks and
-failed none when this README was written, with rtl, drc, lvs, ir and
-mutants still running (sof-top-6). The final layout, layout-11, changes which
+signed off yet**. On layout-10 the sign-off command had passed 24 checks and
+failed one when this README was written, with rtl, drc and lvs still running
+(sof-top-6): the static IR drop of VSS is 1.0988% against the top's 1.0% at
+u_stage2, which has one VSS tap and two VDD taps. The final layout, layout-11, changes which
 flop ends three of the top's scan chains, so that scan_out is known after
 reset, and with it the placement's details; it has passed the project's own checks (own-7) but has not yet
 been through the sign-off command. Both items stand in `signoff/pending`.
@@ -44,7 +45,7 @@ for hold, unless the row says otherwise.
 | pins and layers | streams south, ring and power control west; partition to TopMetal1, top to TopMetal2 | held by the floorplan check, 22 and 25 items | own-4 | met |
 | feed taps | 6 VDD, 6 VSS, 4 VDD_SW on TopMetal2 | 6, 6 and 4, the switched ones over u_stage3 and u_stage4 | own-4 | met |
 | supplies hooked | every supply pin on its net, each net in one piece | grid check passes at both levels; every rail one piece from its taps | sof-stage-3, sof-top-4, own-4 | met |
-| static IR drop | within 2% per rail at 1.25 times full load (1.0% top, 0.6% partition at the workload) | partition 0.088%; top still running in sof-top-6 | sof-stage-3 | partition met, top open |
+| static IR drop | within 2% per rail at 1.25 times full load (1.0% top, 0.6% partition at the workload) | partition 0.088%; top VDD and VDD_SW within 1.0%, VSS 1.0988% (13.2 mV at u_stage2) | sof-stage-3, sof-top-6 | partition met, top VSS missed |
 | full scan and clock gating | every flop scanned, gates with test enable | every chain flushed at its stitched length at both levels (top chains 13,154 / 13,150 / 13,150 / 1,363) | own-7 | met |
 | four-state reset check | no control output unknown after reset | passes on the RTL and the final netlists | own-7 | met |
 | domain-off four-state simulation | no always-on output or ring read-back unknown, two-stage result equal to the model | 5 fields equal to the model, 2,675 ring beats read, none unknown, 9 outputs known in 36,068 cycles | own-7 | met |
@@ -61,7 +62,7 @@ sign-off command (`signoff run signoff/NAME.toml --record`).
 |---|---|---|---|---|
 | jd_stage | sof-stage-3 | layout-4 (912b96b) | SIGNOFF PASS, 28 checks | none |
 | jd_top | sof-top-4 | layout-8 (3168599) | stopped after 25 checks: 23 passed, equiv and rtl failed on u_stage1's scan joins | fixed in layout-9 and layout-10 |
-| jd_top | sof-top-6 | layout-10 (dcf740f) | 23 checks passed, none failed, at the time of writing; rtl, drc, lvs, ir and mutants still running | see `runs/signoff_runs.rst` |
+| jd_top | sof-top-6 | layout-10 (dcf740f) | 24 checks passed, ir failed (VSS 1.0988% against 1.0%) at the time of writing; rtl, drc and lvs still running | `signoff/pending` |
 | jd_top | - | layout-11 (c1ea5d9) | not yet run | `signoff/pending` |
 
 The project's own checks (`make -k signoff` runs them after the command)
