@@ -211,7 +211,7 @@ jd_top     Metal1    0.44 um      row        cell rails in the band and channels
 jd_top     Metal5    2.0 um       67.2 um    over each SRAM, a VDD and VSS pair
 jd_top     TopMetal1 2.2 um       65.6 um    VDD and VSS pair 6.56 um apart, band and
                                              channels, not over partitions
-jd_top     TopMetal2 5.0 um       64.0 um    VDD and VSS, VDD_SW and VSS over the
+jd_top     TopMetal2 8.0 um       64.0 um    VDD and VSS, VDD_SW and VSS over the
                                              right column
 jd_top     TopMetal2 4.0 um       one        VDD along the row channel between
                                              u_stage1 and u_stage2

@@ -80,7 +80,7 @@ set pair_offset [expr {fmod([microns [expr {($channel_west + $channel_east) / 2 
 define_pdn_grid -name top -voltage_domains CORE
 add_pdn_stripe -grid top -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid top -layer TopMetal1 -width 2.2 -pitch 65.6 -offset $pair_offset -spacing 4.36
-add_pdn_stripe -grid top -layer TopMetal2 -width 5.0 -pitch 64.0 -offset 16.0 -spacing 27.0
+add_pdn_stripe -grid top -layer TopMetal2 -width 8.0 -pitch 64.0 -offset 16.0 -spacing 24.0
 # The rows of the row channel between stages 1 and 2 hold the link's
 # buffers, and no VDD strap of the pitch crosses that channel. One more runs
 # along its middle to the central channel's pair.
@@ -93,7 +93,7 @@ add_pdn_connect -grid top -layers {TopMetal1 TopMetal2}
 
 # right column on the switched rail
 define_pdn_grid -name switched -voltage_domains SWITCHED
-add_pdn_stripe -grid switched -layer TopMetal2 -width 5.0 -pitch 64.0 -offset 16.0 -spacing 27.0
+add_pdn_stripe -grid switched -layer TopMetal2 -width 8.0 -pitch 64.0 -offset 16.0 -spacing 24.0
 add_pdn_connect -grid switched -layers {TopMetal1 TopMetal2}
 
 # SRAM supply pins run upright on Metal4, so Metal5 straps cross them. Over

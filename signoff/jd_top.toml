@@ -128,6 +128,14 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps every flop for a scan flop and stitches the chains after placement, and scan_out is tied low in the RTL"
 
+# Synthesis recodes the builder's and the matched filter's token and line pipelines (layout-10: 2,079 registers of
+# the RTL without a partner of the same name, such as u_builder.token[21] against u_builder.full_i[0][0]). The
+# project's equivalence job (make equivalence-final-top) proves the final netlist equal to the RTL with registers
+# free, and sign-off's equiv passes.
+[[retimed]]
+registers = ["u_builder.*", "u_matched_filter.*"]
+reason = "synthesis recodes the builder's and the matched filter's token and line pipelines; the final netlist is proved equal to the RTL with registers free"
+
 # the feed taps that the grid step places, printed by make power-taps (scripts/power_taps.tcl) for the die of
 # 3,597.12 x 2,766.96 um; they move with the floorplan
 [power]
