@@ -49,6 +49,9 @@ own-6       dcf740f  both     own checks         +0.25 flat   0       +0.11  -  
 layout-11   c1ea5d9  jd_top   ECO, extracted     +0.81        0       +0.13  -            0            die 3,597.12 x 2,766.96 um signoff_runs.rst
 own-7       c1ea5d9  both     own checks         +0.25 flat   0       +0.11  -            -            -                          signoff_runs.rst
 ci-6        de2debf  both     CI from a clone    -            -       -      -            -            -                          (28 passed, 0 failed)
+layout-12   c9b74a5  jd_top   ECO, extracted     +0.85        0       +0.12  -            0            die 3,597.12 x 2,766.96 um signoff_runs.rst
+sof-top-7   c9b74a5  jd_top   sign-off, part     met, 69/69   0       met    -            -            IR VSS 0.69%               signoff_runs.rst
+own-8       c9b74a5  both     own checks         +0.25 flat   0       +0.11  -            -            -                          signoff_runs.rst
 mutants-2   d150778  jd_top   mutants            -            -       -      -            -            -                          mutants_2.rst
 mutants-stg 3919152  jd_stage mutants            -            -       -      -            -            -                          mutants_stage.rst
 =========== ======== ======== ================== ============ ======= ====== ============ ============ ========================== =======================

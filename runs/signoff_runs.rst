@@ -156,3 +156,33 @@ fixed paths under build/. make now passes the files of its own build folder,
 and the figures above were taken that way from layout-11's files.
 
 Layout-11 has not been through the sign-off command yet.
+
+Layout-12 and sof-top-7
+-----------------------
+
+Layout-12 (commit c9b74a5) has TopMetal2 straps of 8 um in place of 5 um at
+the same pitch, which leaves the taps where they were, and the sign-off
+configuration lists the builder's and the matched filter's registers under
+[[retimed]]. On layout-10 the rtl check had paired registers by name and
+found 2,079 of them without a partner: synthesis recodes those modules' token
+and line pipelines, and sign-off's equiv and the project's own equivalence
+job both prove the final netlist equal.
+
+sof-top-7 ran every check but drc, mutants, bench and coverage on layout-12
+(the layout-10 run passed mutants, bench and coverage on the same RTL). By the
+time this record was written 21 checks had passed, among them slack (69 of
+69), electrical (28 of 28), equiv, gatesim (20 of 20), power and grid, and the
+static IR drop:
+
+========= ============ ============ ======
+net       layout-10    layout-12    limit
+========= ============ ============ ======
+VDD       within 1.0%  0.36%        1.0%
+VDD_SW    within 1.0%  0.32%        1.0%
+VSS       1.0988%      0.69%        1.0%
+========= ============ ============ ======
+
+The ir check then reported the pending row of VSS as one under which nothing
+fails, and the row was removed. The project's own checks on layout-12
+(own-8) all passed: floorplan, taps, equivalence, flat timing, the four-state
+reset check, the domain-off run, scan shift and the rail check.
