@@ -183,6 +183,10 @@ VSS       1.0988%      0.69%        1.0%
 ========= ============ ============ ======
 
 The ir check then reported the pending row of VSS as one under which nothing
-fails, and the row was removed. The project's own checks on layout-12
+fails, and the row was removed. LVS then passed 13 of 13 items, and rtl 7 of
+7 with the [[retimed]] list::
+
+    PASS  lvs          13 of 13 items passed, 2428 s
+    PASS  rtl          7 of 7 items passed, 2953 s The project's own checks on layout-12
 (own-8) all passed: floorplan, taps, equivalence, flat timing, the four-state
 reset check, the domain-off run, scan shift and the rail check.

@@ -16,9 +16,9 @@ signed off yet**. Its final layout, layout-12 (commit c9b74a5), has passed
 every check of the sign-off command that has finished on it (sof-top-7, run
 without drc, mutants, bench and coverage, which the layout-10 run and the
 RTL's own runs cover), among them slack in all 69 items and the static IR
-drop (VSS 0.69%, VDD 0.36%, VDD_SW 0.32% against the top's 1.0%); its rtl,
-routing and LVS checks were still running when this README was written. LVS
-and routing passed on layout-10. The top's DRC had not finished on any layout
+drop (VSS 0.69%, VDD 0.36%, VDD_SW 0.32% against the top's 1.0%), LVS and
+the register-by-register comparison with the RTL; its routing check was still
+running when this README was written, and passed on layout-10. The top's DRC had not finished on any layout
 by then. The open
 item stands in `signoff/pending`.
 RTL freeze is declared at commit e2c4b37 (see below). CI (`bash .ci/run`)
@@ -52,7 +52,7 @@ for hold, unless the row says otherwise.
 | four-state reset check | no control output unknown after reset | passes on the RTL and the final netlists | own-7 | met |
 | domain-off four-state simulation | no always-on output or ring read-back unknown, two-stage result equal to the model | 5 fields equal to the model, 2,675 ring beats read, none unknown, 9 outputs known in 36,068 cycles | own-7 | met |
 | equivalence | last netlist equal to the RTL | both levels' final netlists proved by the project's jobs (own-4, own-7); sign-off's equiv passes at both levels | sof-stage-3, sof-top-6 | met |
-| LVS: u_stage1, u_stage2 on VDD, u_stage3, u_stage4 on VDD_SW | as stated | top LVS passes with every partition pin compared to the database, which has them so; the rail check finds them so in the top's GDS (RAILS PASS on layouts 8, 10 and 12) | sof-top-6, own-4, own-6, own-8 | met |
+| LVS: u_stage1, u_stage2 on VDD, u_stage3, u_stage4 on VDD_SW | as stated | top LVS passes with every partition pin compared to the database, which has them so; the rail check finds them so in the top's GDS (RAILS PASS on layouts 8, 10 and 12) | sof-top-6, sof-top-7, own-8 | met |
 | sign-off in func4, func2 and shift at both levels | SIGNOFF PASS | partition PASS; top: every finished check passes, DRC not yet finished (see below) | sof-stage-3, sof-top-7 | partition met, top open |
 
 ## Sign-off
@@ -66,7 +66,7 @@ sign-off command (`signoff run signoff/NAME.toml --record`).
 | jd_top | sof-top-4 | layout-8 (3168599) | stopped after 25 checks: 23 passed, equiv and rtl failed on u_stage1's scan joins | fixed in layout-9 and layout-10 |
 | jd_top | sof-top-6 | layout-10 (dcf740f) | lvs, routing, mutants and 24 more passed; ir failed (VSS 1.0988%); rtl failed on recoded pipelines (listed under [[retimed]] since); drc still running | fixed in layout-12 |
 | jd_top | - | layout-11 (c1ea5d9) | not run; layout-12 replaced it | - |
-| jd_top | sof-top-7 | layout-12 (c9b74a5) | all checks but drc, mutants, bench and coverage: 21 finished and passed, ir among them; rtl, routing and lvs still running | `signoff/pending` |
+| jd_top | sof-top-7 | layout-12 (c9b74a5) | all checks but drc, mutants, bench and coverage: 23 finished and passed, ir, lvs and rtl among them; routing still running | `signoff/pending` |
 
 The project's own checks (`make -k signoff` runs them after the command)
 passed on layout-8 (run own-4) and on layout-11 (run own-7); on layout-10
