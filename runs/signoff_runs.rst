@@ -190,3 +190,17 @@ fails, and the row was removed. LVS then passed 13 of 13 items, and rtl 7 of
     PASS  rtl          7 of 7 items passed, 2953 s The project's own checks on layout-12
 (own-8) all passed: floorplan, taps, equivalence, flat timing, the four-state
 reset check, the domain-off run, scan shift and the rail check.
+
+sof-top-7 ended as follows::
+
+    PASS  routing      6 of 6 items passed, 3864 s
+    PASS  levels       1 of 1 items passed, 0 s
+    figures: synth_cells=41292 die_area_um2=9.9531e+06 core_area_um2=9.8162e+06 cell_area_um2=1.0042e+06
+    wire_length_um=3.1235e+06 power_mw=285.19 period_ns=8 setup_slack_ns=0.86262 hold_slack_ns=0.13712
+    timed_endpoints=63439 exceptions=16 excepted_endpoints=6798 max_delays_ns=8
+    SIGNOFF FAIL jd_top (not signed off): 24 passed; failed: ir; not run: bench, coverage, mutants, frozen,
+    drc, rebuilt, goals, faults, record
+
+Its one failed item is the pending row of VSS, read when the run began, under
+which nothing failed any more. The top's DRC, and a full run with --record,
+are the work that remains.
