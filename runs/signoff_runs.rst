@@ -204,3 +204,14 @@ sof-top-7 ended as follows::
 Its one failed item is the pending row of VSS, read when the run began, under
 which nothing failed any more. The top's DRC, and a full run with --record,
 are the work that remains.
+
+The DRC of layout-10 in sof-top-6 had not finished when this record was last
+written. Seven of the eight decks had finished, with no marker in the main
+front-end, back-end and well rules and one in the extra rules::
+
+    M2.d  Min. Metal2 area (um2) = 0.144
+          polygon: (1708.22,1653.585; 1708.22,1654.105; 1708.42,1654.105; 1708.42,1653.585)
+
+It is a 0.20 x 0.52 um piece of Metal2 of the top's routing near u_stage1's
+north edge, a rule that the router's own checker does not hold. The deck
+extra0 was still running.

@@ -20,7 +20,9 @@ drop (VSS 0.69%, VDD 0.36%, VDD_SW 0.32% against the top's 1.0%), LVS,
 routing, levels and the register-by-register comparison with the RTL. Setup
 slack is +0.863 ns at the slow corner and hold +0.137 ns at the fast one, and
 the whole block draws 285 mW in the workload. The top's DRC had not finished on any layout
-by then. The open
+by then: on layout-10, seven of the kit's eight decks had finished after two
+hours and found one marker, a Metal2 patch under the minimum area (rule M2.d)
+near u_stage1's north edge. The open
 item stands in `signoff/pending`.
 RTL freeze is declared at commit e2c4b37 (see below). CI (`bash .ci/run`)
 closed with "28 passed, 0 failed" from a fresh clone of commit de2debf, in
