@@ -1,6 +1,9 @@
 include = "signoff/jd_top.limits.toml"
 design = "design.json"
 
+# the kit's extra rules run flat on one core and take hours on this die
+patience = 3
+
 [[mode]]
 name = "func4"
 sdc = ["constraints/jd_top_func4.sdc"]
