@@ -43,6 +43,7 @@ sof-top-4   3168599  jd_top   sign-off, part     met, 69/69   0       met    -  
 ci-5        3168599  both     CI from a clone    -            -       -      -            -            -                          (28 passed, 0 failed)
 own-4       3168599  both     own checks         +0.25 flat   0       +0.10  -            -            -                          signoff_runs.rst
 layout-9    ad8a69a  jd_top   ECO, extracted     +1.01        0       +0.13  -            0            die 3,597.12 x 2,766.96 um signoff_runs.rst
+layout-9    ad8a69a  jd_stage ECO, extracted     +0.25        0       +0.11  40           0            die 1,756.80 x 1,031.94 um signoff_runs.rst
 sof-stage-3 912b96b  jd_stage sign-off, PASS     +0.349 s/o   0       +0.099 -            0            power 60.6 mW, IR 0.088%   signoff_runs.rst
 layout-10   dcf740f  jd_top   ECO, extracted     +1.03        0       +0.13  -            0            die 3,597.12 x 2,766.96 um signoff_runs.rst
 own-6       dcf740f  both     own checks         +0.25 flat   0       +0.11  -            -            -                          signoff_runs.rst
@@ -52,6 +53,8 @@ ci-6        de2debf  both     CI from a clone    -            -       -      -  
 layout-12   c9b74a5  jd_top   ECO, extracted     +0.85        0       +0.12  -            0            die 3,597.12 x 2,766.96 um signoff_runs.rst
 sof-top-7   c9b74a5  jd_top   sign-off, part     met, 69/69   0       met    -            -            IR VSS 0.69%               signoff_runs.rst
 own-8       c9b74a5  both     own checks         +0.25 flat   0       +0.11  -            -            -                          signoff_runs.rst
+sof-stage-4 7e9647d  jd_stage sign-off, PASS     +0.349 s/o   0       +0.099 -            0            power 60.6 mW, IR 0.088%   signoff_runs.rst
+ci-7        7e9647d  both     CI from a clone    -            -       -      -            -            -                          (28 passed, 0 failed)
 mutants-2   d150778  jd_top   mutants            -            -       -      -            -            -                          mutants_2.rst
 mutants-stg 3919152  jd_stage mutants            -            -       -      -            -            -                          mutants_stage.rst
 =========== ======== ======== ================== ============ ======= ====== ============ ============ ========================== =======================

@@ -187,9 +187,11 @@ fails, and the row was removed. LVS then passed 13 of 13 items, and rtl 7 of
 7 with the [[retimed]] list::
 
     PASS  lvs          13 of 13 items passed, 2428 s
-    PASS  rtl          7 of 7 items passed, 2953 s The project's own checks on layout-12
-(own-8) all passed: floorplan, taps, equivalence, flat timing, the four-state
-reset check, the domain-off run, scan shift and the rail check.
+    PASS  rtl          7 of 7 items passed, 2953 s
+
+The project's own checks on layout-12 (own-8) all passed: floorplan, taps,
+equivalence, flat timing, the four-state reset check, the domain-off run, scan
+shift and the rail check.
 
 sof-top-7 ended as follows::
 
@@ -215,3 +217,27 @@ front-end, back-end and well rules and one in the extra rules::
 It is a 0.20 x 0.52 um piece of Metal2 of the top's routing near u_stage1's
 north edge, a rule that the router's own checker does not hold. The deck
 extra0 was still running.
+
+sof-stage-4 and ci-7
+--------------------
+
+The partition's layout was rebuilt by make after commit ad8a69a changed the
+scan stitching script (layout-9 of jd_stage), which sof-stage-3 had not seen.
+sof-stage-4 is a full run of the sign-off command on that layout, with
+--record, at commit 7e9647d::
+
+    PASS  drc          3 of 3 items passed, 3991 s
+    PASS  mutants      2 of 2 items passed, 4270 s
+    figures: bench_field_interval_cycles=5888 synth_cells=36542 die_area_um2=1.8129e+06
+    wire_length_um=2.5459e+06 power_mw=60.585 period_ns=8 setup_slack_ns=0.34949
+    hold_slack_ns=0.099446 timed_endpoints=49528 exceptions=12 excepted_endpoints=820
+    SIGNOFF PASS jd_stage: 28 passed; not applicable: frozen, rebuilt, levels, goals, faults, record
+
+Every figure that it printed equals sof-stage-3's, so runs/signoff.csv did not
+change. The drc check ran the kit's main and extra rules.
+
+ci-7 ran ``bash .ci/run`` with four threads and an empty HOME from a fresh
+clone of commit 7e9647d. It closed with "28 passed, 0 failed" after 22
+minutes. Its flow reached detailed routing at both levels with no router
+violation, setup slack +0.251 ns and hold +0.114 ns in the partition and
++0.849 ns and +0.123 ns in the top (the flow's own figures at four threads).
