@@ -10,8 +10,8 @@ the chip's power controller cuts when a slot carries eight codes or fewer.
 
 ![jd_top routed](runs/jd_top.png)
 
-The partition `jd_stage` is **signed off**: the sign-off command gives it
-SIGNOFF PASS in all three modes (run sof-stage-3). The top `jd_top` is **not
+The partition `jd_stage` is **signed off**: the sign-off command gives its
+final layout SIGNOFF PASS in all three modes (run sof-stage-4). The top `jd_top` is **not
 signed off yet**. Its final layout, layout-12 (commit c9b74a5), has passed
 every check of the sign-off command that has finished on it (sof-top-7, run
 without drc, mutants, bench and coverage, which the layout-10 run and the
@@ -36,27 +36,27 @@ for hold, unless the row says otherwise.
 
 | target | specification | measured | run | status |
 |---|---|---|---|---|
-| field interval, 16 codes, four stages | at most 8,680 cycles | 5,888 cycles | bench-1 (2c52da0), sof-stage-3 | met |
-| testbench on the RTL and netlists | every run passes | 10 of 10 runs on the RTL; 80 of 80 gate-level runs at each level | sof-stage-3, sof-top-4 | met |
-| mutants | 26 of 30, 14 of 20 in control | top 26 of 30 (control 18 of 20), partition 26 of 30 (control 19 of 20) | mutants-2, mutants-stg, sof-stage-3 | met |
-| coverage | 90% of lines and branches | partition 99.7% and 99.6%; passes at the top | sof-stage-3, sof-top-4 | met |
-| clocks 8.0 / 50 / 40 ns, uncertainty 0.25 / 0.05 ns, port delays, slow and fast corners, every mode | slack not negative | partition +0.349 ns setup, +0.099 ns hold, 60 of 60 items; top 69 of 69 items with the partition's views | sof-stage-3, sof-top-6 | met |
+| field interval, 16 codes, four stages | at most 8,680 cycles | 5,888 cycles | bench-1 (2c52da0), sof-stage-4 | met |
+| testbench on the RTL and netlists | every run passes | 10 of 10 runs on the RTL; 80 of 80 gate-level runs at each level | sof-stage-4, sof-top-4 | met |
+| mutants | 26 of 30, 14 of 20 in control | top 26 of 30 (control 18 of 20), partition 26 of 30 (control 19 of 20) | mutants-2, mutants-stg, sof-stage-4 | met |
+| coverage | 90% of lines and branches | partition 99.7% and 99.6%; passes at the top | sof-stage-4, sof-top-4 | met |
+| clocks 8.0 / 50 / 40 ns, uncertainty 0.25 / 0.05 ns, port delays, slow and fast corners, every mode | slack not negative | partition +0.349 ns setup, +0.099 ns hold, 60 of 60 items; top 69 of 69 items with the partition's views | sof-stage-4, sof-top-6 | met |
 | flat timing across the hierarchy | slack not negative | setup +0.25 ns (func4, func2) and +1.67 ns (shift) at slow, hold +0.11 ns at fast, nominal wires | own-7 (c1ea5d9) | met |
-| slew, load and fanout limits | Liberty's and the SDC's | 28 of 28 items at each level | sof-stage-3, sof-top-6 | met |
-| cells | 24,000 a partition and 28,000 in the top, planned | 46,521 placed a partition and about 48,000 in the top (about 234,000 in all) | sof-stage-3, layout-10 | planned size corrected |
+| slew, load and fanout limits | Liberty's and the SDC's | 28 of 28 items at each level | sof-stage-4, sof-top-6 | met |
+| cells | 24,000 a partition and 28,000 in the top, planned | 46,521 placed a partition and about 48,000 in the top (about 234,000 in all) | sof-stage-4, layout-10 | planned size corrected |
 | die | rectangle at 1.3:1, long side south | 3,597.12 x 2,766.96 um, 1.300 | layout-10 (dcf740f) | met |
 | utilization | 63% in the partition, 62% in the top | 63.0% and 61.4% at the floorplan | layout-4, layout-10 | met |
 | plain channels | at most 30 um | 29.76 um across, 26.46 um between rows | layout-10 | met |
 | pins and layers | streams south, ring and power control west; partition to TopMetal1, top to TopMetal2 | held by the floorplan check, 22 and 25 items | own-4 | met |
 | feed taps | 6 VDD, 6 VSS, 4 VDD_SW on TopMetal2 | 6, 6 and 4, the switched ones over u_stage3 and u_stage4 | own-4 | met |
-| supplies hooked | every supply pin on its net, each net in one piece | grid check passes at both levels; every rail one piece from its taps | sof-stage-3, sof-top-4, own-4 | met |
-| static IR drop | within 2% per rail at 1.25 times full load (1.0% top, 0.6% partition at the workload) | partition 0.088%; top VSS 0.69%, VDD 0.36%, VDD_SW 0.32% with 8 um TopMetal2 straps (VSS was 1.0988% with 5 um straps on layout-10) | sof-stage-3, sof-top-7 | met |
+| supplies hooked | every supply pin on its net, each net in one piece | grid check passes at both levels; every rail one piece from its taps | sof-stage-4, sof-top-4, own-4 | met |
+| static IR drop | within 2% per rail at 1.25 times full load (1.0% top, 0.6% partition at the workload) | partition 0.088%; top VSS 0.69%, VDD 0.36%, VDD_SW 0.32% with 8 um TopMetal2 straps (VSS was 1.0988% with 5 um straps on layout-10) | sof-stage-4, sof-top-7 | met |
 | full scan and clock gating | every flop scanned, gates with test enable | every chain flushed at its stitched length at both levels (top chains 13,154 / 13,150 / 13,150 / 1,363) | own-7 | met |
 | four-state reset check | no control output unknown after reset | passes on the RTL and the final netlists | own-7 | met |
 | domain-off four-state simulation | no always-on output or ring read-back unknown, two-stage result equal to the model | 5 fields equal to the model, 2,675 ring beats read, none unknown, 9 outputs known in 36,068 cycles | own-7 | met |
-| equivalence | last netlist equal to the RTL | both levels' final netlists proved by the project's jobs (own-4, own-7); sign-off's equiv passes at both levels | sof-stage-3, sof-top-6 | met |
+| equivalence | last netlist equal to the RTL | both levels' final netlists proved by the project's jobs (own-4, own-7); sign-off's equiv passes at both levels | sof-stage-4, sof-top-6 | met |
 | LVS: u_stage1, u_stage2 on VDD, u_stage3, u_stage4 on VDD_SW | as stated | top LVS passes with every partition pin compared to the database, which has them so; the rail check finds them so in the top's GDS (RAILS PASS on layouts 8, 10 and 12) | sof-top-6, sof-top-7, own-8 | met |
-| sign-off in func4, func2 and shift at both levels | SIGNOFF PASS | partition PASS; top: every finished check passes, DRC not yet finished (see below) | sof-stage-3, sof-top-7 | partition met, top open |
+| sign-off in func4, func2 and shift at both levels | SIGNOFF PASS | partition PASS; top: every finished check passes, DRC not yet finished (see below) | sof-stage-4, sof-top-7 | partition met, top open |
 
 ## Sign-off
 
@@ -66,6 +66,7 @@ sign-off command (`signoff run signoff/NAME.toml --record`).
 | level | run | layout | verdict | open items |
 |---|---|---|---|---|
 | jd_stage | sof-stage-3 | layout-4 (912b96b) | SIGNOFF PASS, 28 checks | none |
+| jd_stage | sof-stage-4 | layout-9 (ad8a69a), rebuilt after a scan stitching change | SIGNOFF PASS, 28 checks, figures equal to sof-stage-3's | none |
 | jd_top | sof-top-4 | layout-8 (3168599) | stopped after 25 checks: 23 passed, equiv and rtl failed on u_stage1's scan joins | fixed in layout-9 and layout-10 |
 | jd_top | sof-top-6 | layout-10 (dcf740f) | lvs, routing, mutants and 24 more passed; ir failed (VSS 1.0988%); rtl failed on recoded pipelines (listed under [[retimed]] since); drc still running | fixed in layout-12 |
 | jd_top | - | layout-11 (c1ea5d9) | not run; layout-12 replaced it | - |
