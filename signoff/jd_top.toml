@@ -1,8 +1,14 @@
 include = "signoff/jd_top.limits.toml"
 design = "design.json"
 
-# the kit's extra rules run flat on one core and take hours on this die
+# LVS, the rtl comparison and the DRC decks run close to their time-outs on this die
 patience = 3
+
+# The kit's extra rules run in four lanes at once, each of 10 to 17 GB on this die, which 47 GB of memory
+# cannot hold: the kernel ended four of them in the run of layout-12. They are left out above 10,000 cells,
+# as at a release, and the partition passes them in its own run.
+[decks]
+extra_rules = false
 
 [[mode]]
 name = "func4"
