@@ -214,9 +214,17 @@ front-end, back-end and well rules and one in the extra rules::
     M2.d  Min. Metal2 area (um2) = 0.144
           polygon: (1708.22,1653.585; 1708.22,1654.105; 1708.42,1654.105; 1708.42,1653.585)
 
-It is a 0.20 x 0.52 um piece of Metal2 of the top's routing near u_stage1's
-north edge, a rule that the router's own checker does not hold. The deck
-extra0 was still running.
+The deck extra0 was still running. The place lies inside u_stage1, 17 um
+below its north edge, where the partition's router left a 0.20 x 0.52 um patch
+on a via's Metal2. The GDS files kept from layouts 10 and 12 hold the patch
+joined to the via's enclosure, 0.1449 um2 in all, and the partition's own run
+passes M2.d. The command checks the top with each partition as a black box:
+its copy of the GDS holds only some of the partition's shapes, flattened into
+the top cell. In layout-12's copy (sof-top-10) the patch and the via's
+enclosure stand there together. In layout-10's copy the patch stood alone,
+which is the marker. The marker therefore came from the shapes that the
+command kept of the partition, not from the layout. An earlier version of this
+record took it for the top's routing, which was wrong.
 
 sof-stage-4 and ci-7
 --------------------
@@ -241,3 +249,76 @@ clone of commit 7e9647d. It closed with "28 passed, 0 failed" after 22
 minutes. Its flow reached detailed routing at both levels with no router
 violation, setup slack +0.251 ns and hold +0.114 ns in the partition and
 +0.849 ns and +0.123 ns in the top (the flow's own figures at four threads).
+
+sof-top-8: the extra rules overrun the memory
+---------------------------------------------
+
+sof-top-8 was a full run of layout-12 with --record, started beside
+sof-stage-4. Two faults made it worthless as a sign-off run, and it was
+stopped after 80 minutes with 25 checks passed.
+
+First, sof-stage-4 empties the partition's sign-off folder when it starts, and
+the top's power check takes each partition's power from that folder's report.
+With no report there, the check gave u_stage1 to u_stage4 no power at all, so
+ir judged VDD_SW with no load (a drop of 0.00%) and VDD and VSS with the top's
+cells only (0.33% and 0.29%). make runs the top's sign-off after the
+partition's, and this run had been started by hand.
+
+Second, the kit's extra DRC rules did not survive. The command runs them in six
+groups, flat, four at a time, and on this die each group holds 10 to 17 GB.
+The kernel's log, 6 to 18 minutes into the drc check::
+
+    Out of memory: Killed process 21694 (klayout.bin) ... anon-rss:10581612kB
+    Out of memory: Killed process 21702 (klayout.bin) ... anon-rss:15179520kB
+    Out of memory: Killed process 21717 (klayout.bin) ... anon-rss:16997268kB
+    Out of memory: Killed process 21728 (klayout.bin) ... anon-rss:11798968kB
+
+The machine has 47 GB. The command's note for large IHP dies expects 2 to 4
+GB a group, and it has no setting for fewer lanes, so the top's extra rules
+cannot run here. The partition passes them in its own run (sof-stage-4), where
+they take 1.9 hours of flat runs in all. The command leaves them out above
+10,000 cells at a release, and ``[decks] extra_rules = false`` does the same in
+the top's configuration from commit 6181f13 on. The item stays open in
+signoff/pending under jd_top_extra_rules, with a reason that starts with
+'tool:'. No own check stands in for it: one group at a time the top would take
+about 10 hours (an estimate by area from the partition's times), and a run of
+the kit's deck in its hierarchical mode, tried on the partition, had not
+finished its first rule after 22 minutes and was stopped.
+
+sof-top-10: the top signed off
+------------------------------
+
+sof-top-10 is a full run of the sign-off command on layout-12 with --record,
+at commit 6181f13, after sof-stage-4 had finished and with the kit's extra DRC
+rules left out. It passed every check::
+
+    PASS  lvs          13 of 13 items passed, 3017 s
+    PASS  ir           3 of 3 items passed, 3057 s
+    PASS  drc          3 of 3 items passed, 3136 s
+            note: the kit's extra rules were not run: decks.extra_rules is false in a design of over 10,000 cells
+    PASS  routing      6 of 6 items passed, 3818 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        1 of 1 items passed, 0 s
+    figures: bench_field_interval_cycles=5888 synth_cells=41292 die_area_um2=9.9531e+06
+    cell_area_um2=1.0042e+06 wire_length_um=3.1235e+06 power_mw=285.19 period_ns=8
+    setup_slack_ns=0.86262 hold_slack_ns=0.13712 timed_endpoints=63439 exceptions=16
+    SIGNOFF PASS jd_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+=================== ================================ =========
+item                sof-top-10                       limit
+=================== ================================ =========
+setup, func4 slow   +0.863 ns, u_resp1 SRAM to flop  0
+hold                +0.137 ns                        0
+drop/VDD            0.363%                           1.0%
+drop/VDD_SW         0.316%                           1.0%
+drop/VSS            0.695%, at u_stage2              1.0%
+mutants             26 of 30, control 18 of 20       85%, 70%
+coverage            99.1% lines, 99.1% branches      90%
+power (workload)    285.2 mW, each partition 60.58   -
+=================== ================================ =========
+
+The drc check ran 590 rules of the kit's main deck with no marker, and took
+the partitions as black boxes passed in their own run. The extra rules stay
+open under jd_top_extra_rules (see sof-top-8). With sof-stage-4, both levels
+now have a run that gives SIGNOFF PASS in func4, func2 and shift, and the
+project's own checks passed on the same layouts (own-8).
