@@ -156,11 +156,12 @@ equivalence-final-top: $(BUILD)/$(TOP)/equivalence_netlist.v
 # where one fails.
 OWN_CHECKS := check-floorplan power-taps check-rails port-clocks flat-timing shift xsim domain-off
 .PHONY: own-checks
+SIGNOFF_CORES ?= 8
 signoff: signoff-stage signoff-top own-checks
 signoff-stage: final-stage views-stage
-	signoff run signoff/$(STAGE).toml --record
+	signoff run signoff/$(STAGE).toml -j $(SIGNOFF_CORES) --record
 signoff-top: final-top signoff-stage
-	signoff run signoff/$(TOP).toml --record
+	signoff run signoff/$(TOP).toml -j $(SIGNOFF_CORES) --record
 own-checks: $(OWN_CHECKS)
 
 # flat timing of the top with the partition as its netlist, and clock arrival at the port registers
