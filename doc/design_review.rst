@@ -51,7 +51,7 @@ the case, and says where that has not run yet.
      - serious
      - A core reset alone cleared the sequencer, reopened clamps with the rail cut and dropped pwr_off_ack.
      - The sequencer leaves reset isolated, and completes the bypass before raising pwr_off_ack (see R3).
-     - ``core_reset``; the domain-off four-state run (runs/netsim.rst), which found sym_last unknown after reset, since fixed and not yet run again
+     - ``core_reset``; the domain-off four-state run on the final netlist, which passes (runs/signoff_runs.rst, own-8)
    * - DR8
      - serious
      - The central channel had to carry both stage links, about 190 signals on 133 tracks.
@@ -76,7 +76,7 @@ the case, and says where that has not run yet.
      - minor
      - SRAM hold was quoted as 0.85 ns, and the kit's slow Liberty gives up to 1.38 ns.
      - The budget uses the kit's figures, about 3,500 hold cells.
-     - hold slack at both corners at sign-off, not run yet
+     - hold slack at both corners at sign-off: +0.099 ns in the partition (sof-stage-4) and +0.137 ns at the top (sof-top-10), both at the fast corner
    * - DR13
      - minor
      - The partition had a longer tap budget in func2 than in func4, though both taps run the same distance.
