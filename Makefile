@@ -138,7 +138,7 @@ all: handoff
 synth: synth-stage synth-top
 
 # checks
-.PHONY: equivalence-stage equivalence-top equivalence-final-stage equivalence-final-top signoff signoff-stage signoff-top
+.PHONY: equivalence-stage equivalence-top equivalence-final-stage equivalence-final-top signoff signoff-stage signoff-top signoff-own-checks
 equivalence-stage: $(BUILD)/$(STAGE)/synth/$(STAGE).v
 	$(call prove_equal,$(STAGE),$<,synth)
 equivalence-top: $(BUILD)/$(TOP)/synth/$(TOP).v
@@ -156,8 +156,12 @@ equivalence-final-top: $(BUILD)/$(TOP)/equivalence_netlist.v
 # where one fails.
 OWN_CHECKS := check-floorplan power-taps check-rails port-clocks flat-timing shift xsim domain-off
 .PHONY: own-checks
+# The own checks run on the final netlists, so they wait for both layouts.
+# Started any earlier, two of them would each write the placed netlists at once.
 SIGNOFF_CORES ?= 8
-signoff: signoff-stage signoff-top own-checks
+signoff: signoff-stage signoff-top signoff-own-checks
+signoff-own-checks: final-stage final-top
+	$(MAKE) --no-print-directory own-checks
 signoff-stage: final-stage views-stage
 	signoff run signoff/$(STAGE).toml -j $(SIGNOFF_CORES) --record
 signoff-top: final-top signoff-stage
