@@ -322,3 +322,38 @@ the partitions as black boxes passed in their own run. The extra rules stay
 open under jd_top_extra_rules (see sof-top-8). With sof-stage-4, both levels
 now have a run that gives SIGNOFF PASS in func4, func2 and shift, and the
 project's own checks passed on the same layouts (own-8).
+
+clean-1: make signoff from a clean checkout
+-------------------------------------------
+
+clean-1 is ``make -k -j2 signoff THREADS=8 SIGNOFF_CORES=8`` in a fresh clone
+of commit 2438461, with an empty build folder. It synthesized and laid out both
+levels, ran the sign-off command on each with --record, and ran the project's
+own checks on the final netlists. Apart from their header lines, the final DEF
+files of both levels are the same, byte for byte, as those of layout-9
+(jd_stage) and layout-12 (jd_top) that sof-stage-4 and sof-top-10 judged.
+
+The clone lies outside the project's usual place, so the command found no
+locked limits to compare with and gave lock N/A. Every other check ran::
+
+    SIGNOFF PASS jd_stage: 27 passed; not applicable: lock, frozen, rebuilt, levels, goals, faults, record
+    SIGNOFF PASS jd_top: 29 passed; not applicable: lock, frozen, rebuilt, faults, record
+
+The own checks passed::
+
+    22 passed, 0 failed          (floorplan and scan targets, jd_stage)
+    25 passed, 0 failed          (floorplan and scan targets, jd_top)
+    TAPS PASS
+    RAILS PASS
+    flat jd_top func4 slow: setup WNS 0.251 TNS 0.000, hold WNS 0.183 TNS 0.000, unconstrained 0: PASS
+    flat jd_top shift slow: setup WNS 2.660 TNS 0.000, hold WNS 0.183 TNS 0.000, unconstrained 0: PASS
+    flat jd_top func4 fast: setup WNS 2.907 TNS 0.000, hold WNS 0.114 TNS 0.000, unconstrained 0: PASS
+    SHIFT PASS
+    XSIM PASS: 10 control outputs known in 2540 cycles
+    DOMAIN-OFF PASS: 9 outputs of jd_top known in 36068 cycles
+
+A first try of the same command stopped within a minute: with -j2, two own
+checks began at once, before any final layout existed, and each started a
+make of the netlists written from placement, so the same placed layout was
+being built twice in one folder. Commit 2438461 makes the own checks of
+``make signoff`` wait for both final layouts.

@@ -17,9 +17,9 @@ sof-top-10). At the top, setup slack is +0.863 ns at the slow corner and hold
 +0.137 ns at the fast one, the static IR drop is 0.69% on VSS, 0.36% on VDD
 and 0.32% on VDD_SW against the top's 1.0%, and the block draws 285 mW in the
 workload. The project's own checks pass on the same layouts (run own-8).
-These runs were made level by level on the working build, whose layouts
-`make` builds from the committed files; one `make signoff` from a clean
-checkout has not yet been run on the final commit.
+`make -k signoff` from a clean clone of commit 2438461 (run clean-1)
+rebuilt both layouts, byte for byte the same apart from their headers, and
+gave the same verdicts, with all of the project's own checks passing.
 
 One item stays open, and it is the sign-off command's. The top's DRC runs the
 kit's main rules only. The command runs the extra rules in four lanes at once,
@@ -79,6 +79,7 @@ sign-off command (`signoff run signoff/NAME.toml --record`).
 | jd_top | sof-top-7 | layout-12 (c9b74a5) | all checks but drc, mutants, bench and coverage: 24 passed; ir's drops all passed, and it failed only on the VSS row that was still in signoff/pending when the run began | superseded by sof-top-10 |
 | jd_top | sof-top-8 | layout-12 (c9b74a5) | stopped: begun beside sof-stage-4, so power saw no partition, and four extra-rule DRC decks were ended for want of memory | extra rules left out since |
 | jd_top | sof-top-10 | layout-12 (c9b74a5) | SIGNOFF PASS, 30 checks, the kit's extra DRC rules left out | `jd_top_extra_rules` (tool) |
+| both | clean-1 | rebuilt by `make -k signoff` from a clean clone of 2438461 | SIGNOFF PASS at both levels (lock N/A outside the project's place), own checks pass | `jd_top_extra_rules` (tool) |
 
 The project's own checks (`make -k signoff` runs them after the command)
 passed on layout-8 (run own-4), on layout-11 (run own-7) and on layout-12
