@@ -18,8 +18,8 @@ sof-top-10). At the top, setup slack is +0.863 ns at the slow corner and hold
 and 0.32% on VDD_SW against the top's 1.0%, and the block draws 285 mW in the
 workload. The project's own checks pass on the same layouts (run own-8).
 `make -k signoff` from a clean clone of commit 2438461 (run clean-1)
-rebuilt both layouts, byte for byte the same apart from their headers, and
-gave the same verdicts, with all of the project's own checks passing.
+rebuilt both layouts, with final DEF files equal to those byte for byte
+apart from their headers, and gave the same verdicts, with all of the project's own checks passing.
 
 One item stays open, and it is the sign-off command's. The top's DRC runs the
 kit's main rules only. The command runs the extra rules in four lanes at once,
