@@ -30,8 +30,8 @@ run. No check of the project stands in for them yet. The row
 `jd_top_extra_rules` in `signoff/pending` gives the figures.
 
 RTL freeze is declared at commit e2c4b37 (see below). CI (`bash .ci/run`)
-closed with "28 passed, 0 failed" from a fresh clone of commit 7e9647d, in
-22 minutes with four threads and an empty HOME (run ci-7).
+closed with "28 passed, 0 failed" from a fresh clone of commit 6e209f3, in
+19 minutes with its default eight threads and an empty HOME (run ci-8).
 
 ## Targets and results
 
