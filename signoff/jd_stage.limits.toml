@@ -28,3 +28,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.25]
+
+# outline at RTL freeze: 1,756.80 x 1,031.94 um, sized for 63% utilization at the floorplan
+[[goal]]
+figure = "die_area_um2"
+max = 1815000

@@ -81,3 +81,8 @@ load_ff = 20
 [[goal]]
 figure = "bench_field_interval_cycles"
 max = 8680
+
+# outline at RTL freeze: 3,597.12 x 2,766.96 um at 1.3:1, sized for 62% utilization at the floorplan
+[[goal]]
+figure = "die_area_um2"
+max = 9960000
