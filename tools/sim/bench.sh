@@ -11,6 +11,8 @@ build=build/bench/$simulator
 mkdir -p "$build"
 
 # kit models, then the design and the bench as design.json lists them
+# The RTL checkers reach inside the design, which the sign-off command's bench
+# may not, so only the simulator's own runs here add them.
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 {
   echo "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
@@ -44,7 +46,7 @@ for run in "${runs[@]}"; do
   # shellcheck disable=SC2086
   case $simulator in
     verilator) "$build/obj/bench" $run "+period_ns=$period" > "$log" 2>&1 || true ;;
-    poppy) poppy sim -f tools/sim/poppy.f -f "$build/files.f" --cache "$build/cache" $run "+period_ns=$period" > "$log" 2>&1 || true ;;
+    poppy) poppy sim -f tools/sim/poppy.f -f "$build/files.f" tb/jd_rtl_checks.sv --cache "$build/cache" $run "+period_ns=$period" > "$log" 2>&1 || true ;;
   esac
   milliseconds=$(( ($(date +%s%N) - start) / 1000000 ))
   cycles=$(sed -n 's/^SUMMARY .* \([0-9]*\) cycles$/\1/p' "$log")
