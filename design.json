@@ -86,7 +86,9 @@
       "+test=weights +seed=7",
       "+test=resets +seed=8",
       "+test=few_codes +seed=9",
-      "+test=saturation +seed=10"
+      "+test=saturation +seed=10",
+      "+test=power_rearm +seed=11",
+      "+test=snapshot_reset +seed=12"
     ]
   },
   "spec": "doc/specification.rst",

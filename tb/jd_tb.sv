@@ -294,6 +294,21 @@ module jd_tb;
 
   always @(posedge ring_clk) if (!ring_rst_n) ring_reset_acted <= 1'b1;
 
+  // The controller keeps the four-phase rule. Both signals move at rising edges, so they are compared at the
+  // falling ones, where no simulator's event order can put the request ahead of the acknowledge it answered.
+  bit controller_request = 1'b0;
+  logic controller_acknowledge = 1'b0;
+
+  always @(negedge clk) begin : power_rule
+    if (pwr_off_req && !controller_request && controller_acknowledge === 1'b1)
+      fail("the power controller raised pwr_off_req while pwr_off_ack was high");
+    if (!pwr_off_req && controller_request && controller_acknowledge !== 1'b1)
+      fail("the power controller lowered pwr_off_req while pwr_off_ack was low");
+    controller_request = pwr_off_req;
+    controller_acknowledge = pwr_off_ack;
+  end
+
+  // the rail goes once the request and the acknowledge have stood high together for 20 cycles
   always @(posedge clk) begin : power_controller
     if (pwr_off_req && pwr_off_ack === 1'b1 && rail_on) begin
       rail_count++;
@@ -443,7 +458,11 @@ module jd_tb;
     framing_expected = 0;
   endfunction
 
+  // a field whose inputs came before stages 3 and 4 went off may have left them before their reset
+  realtime switched_cleared_time = -1.0;
+
   function automatic void clear_switched_stages();
+    switched_cleared_time = $realtime;
     for (int stage = 3; stage <= 4; stage++) begin
       stage_fields_low[stage] = 0;
       stage_fields_high[stage] = 0;
@@ -567,7 +586,7 @@ module jd_tb;
       two_stage_high++;
     end
     for (int stage = 1; stage <= 4; stage++) begin
-      if (stage <= 2 || fields[index].mode == 4) stage_fields_low[stage]++;
+      if (stage <= 2 || (fields[index].mode == 4 && fields[index].inputs_done_time >= switched_cleared_time)) stage_fields_low[stage]++;
       if (stage <= 2 || fields[index].mode != 2) stage_fields_high[stage]++;
     end
     add_saturation(last_result, fields[index].mode == 2 ? 2 : 4);
@@ -1450,6 +1469,54 @@ module jd_tb;
     check_status();
   endtask
 
+  // the earliest legal request: the cycle after pwr_off_ack falls at the end of a power-up
+  task automatic power_down_on_release(input int limit_cycles);
+    int events;
+    events = 0;
+    while (pwr_off_ack !== 1'b0) begin
+      @(pwr_off_ack or posedge clk);
+      events++;
+      if (events > 2 * limit_cycles) fail($sformatf("pwr_off_ack did not fall within %0d cycles", limit_cycles));
+    end
+    $display("[%0.0f ns] pwr_off_ack low", $realtime);
+    power_down();
+  endtask
+
+  task automatic test_power_rearm();
+    watchdog_ns = 2500000.0;
+    minimum_fields = 10;
+    minimum_frames = 300;
+    sym_ready_percent = 90;
+    start_four_stage();
+    ring_traffic = 1;
+
+    // fields wait at the admission while the stages come back
+    add_fields(3, 16);
+    wait_sample_word(1, 200);
+    power_down();
+    wait_power_down(60000);
+    add_fields(3, 16);
+    wait_output_word(2, 40);
+    power_up();
+    power_down_on_release(60000);
+    wait_power_down(60000);
+
+    // again while a field streams out
+    add_fields(2, 16);
+    wait_output_word(field_count - 3, 100);
+    power_up();
+    power_down_on_release(60000);
+    wait_power_down(60000);
+
+    // four stages for the last fields
+    add_fields(1, 8);
+    power_up();
+    wait_power_up(60000);
+    add_fields(2, 16);
+    wait_all_outputs(60000);
+    check_status();
+  endtask
+
   task automatic wait_inputs(input int field);
     int cycles;
     cycles = 0;
@@ -1534,6 +1601,56 @@ module jd_tb;
     wait_power_up(60000);
     add_fields(1, 16);
     wait_all_outputs(40000);
+    check_status();
+  endtask
+
+  // A core reset of five cycles falls inside the settings snapshot of a header. A weight is written after it,
+  // and the next header waits until the write is well clear of the snapshot window.
+  task automatic test_snapshot_reset();
+    int delays [5] = '{4, 10, 16, 19, 22};
+    int next;
+    int first_difference;
+    logic [7:0] weight;
+    settings_t written;
+    settings_t previous;
+    result_t fresh;
+    result_t stale;
+    watchdog_ns = 1500000.0;
+    minimum_fields = 5;
+    minimum_frames = 100;
+    sym_ready_percent = 90;
+    start_four_stage();
+    ring_traffic = 1;
+    written = codes;
+    add_fields(1, 16);
+    wait_all_outputs(40000);
+
+    foreach (delays[round]) begin
+      next = field_count + 1;
+      smp_pause_field = next;
+      smp_pause_word = 0;
+      est_pause_field = next;
+      add_fields(2, 16);
+      wait_estimate_word(next - 1, 1);
+      wait_cycles(delays[round]);
+      core_reset(5);
+      if (out_next != next) fail($sformatf("the sources restart at field %0d, the run expects field %0d", out_next, next));
+
+      previous = written;
+      weight = written.weight[round % 4] ^ 8'h5a;
+      written.weight[round % 4] = weight;
+      ring_write(TOP_NODE, round % 4, weight);
+      fresh = model.run(fields[next].data, written);
+      stale = model.run(fields[next].data, previous);
+      if (words_differing(fresh.words4, stale.words4, first_difference) == 0)
+        fail($sformatf("field %0d does not depend on weight %0d, so the check is empty", next, round % 4));
+      repeat (10) @(posedge ring_clk);
+      smp_pause_field = -1;
+      est_pause_field = -1;
+      wait_all_outputs(40000);
+      if (!same_settings(fields[next].settings, written))
+        fail($sformatf("field %0d after the core reset did not run with weight %0d set to %h", next, round % 4, weight));
+    end
     check_status();
   endtask
 
@@ -1765,6 +1882,8 @@ module jd_tb;
       "resets": test_resets();
       "few_codes": test_few_codes();
       "saturation": test_saturation();
+      "power_rearm": test_power_rearm();
+      "snapshot_reset": test_snapshot_reset();
       default: fail({"unknown test ", test_name});
     endcase
     finish_run();
