@@ -237,9 +237,13 @@ proc tap_bypass_cells {} {
   }
   return $members
 }
+# The region starts east of stage 1's link pins. Over the whole hub it took
+# the rows under those pins, and the diodes of 21 of them were legalized into
+# the central channel, whose foot then carried the link's wires as well.
+set bypass_west [expr {$left_x + $input_high + $row_height}]
 set bypass_region [odb::dbRegion_create $block tap_bypass]
 $bypass_region setRegionType INCLUSIVE
-odb::dbBox_create $bypass_region [dbu $hub_west] [dbu [expr {$lower_y - $stage_keep_out - $channel_rows * $row_height}]] \
+odb::dbBox_create $bypass_region [dbu $bypass_west] [dbu [expr {$lower_y - $stage_keep_out - $channel_rows * $row_height}]] \
   [dbu $hub_east] [dbu [expr {$lower_y - $stage_keep_out}]]
 set bypass_group [odb::dbGroup_create $bypass_region tap_bypass]
 set bypass_cells [tap_bypass_cells]

@@ -14,12 +14,15 @@ if {$level eq "jd_top"} {
 # more room in reserve than the upper ones. The top's channels hold only
 # repeaters, ties and diodes, so there the reserve on Metal2 is 30%, which the
 # central channel needs for the taps. Over the band a region cut of 50% brings
-# it back to 65%.
+# it back to 65%. The cut ends at the pin edge of the SRAM row under the
+# partitions. Up to the partitions it halved Metal2 at the central channel's
+# foot, where the taps and controls turn into the band, and that foot held 37
+# of the 50 tracks of overflow.
 set_global_routing_layer_adjustment Metal2 0.65
 if {$level eq "jd_top"} {
   set block [ord::get_db_block]
   set die [$block getDieArea]
-  set band_north [microns [[[$block findInst u_stage1] getBBox] yMin]]
+  set band_north [microns [[[$block findInst u_resp0.u_macro] getBBox] yMin]]
   set_global_routing_layer_adjustment Metal2 0.3
   set_global_routing_region_adjustment [list [microns [$die xMin]] [microns [$die yMin]] \
     [microns [$die xMax]] $band_north] -layer Metal2 -adjustment 0.5
