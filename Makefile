@@ -95,6 +95,7 @@ $(BUILD)/$(1)/views/$(1).lef: $(BUILD)/$(1)/6_final.odb $(call layout_script,$(1
 	$$(call run_layout,$(1),$(call layout_script,$(1),abstract),abstract,ABSTRACT_SOURCE=$$<)
 $(BUILD)/$(1)/views/$(1)_%.lib: $(BUILD)/$(1)/6_final.odb $(call layout_script,$(1),timing_model)
 	$$(call run_layout,$(1),$(call layout_script,$(1),timing_model),timing_model_$$*,ABSTRACT_SOURCE=$$< CORNER=$$*)
+$(BUILD)/$(1)/views/$(1)_%.spef: $(BUILD)/$(1)/views/$(1)_%.lib ;
 endef
 $(foreach level,$(LEVELS),$(eval $(call view_rules,$(level))))
 
@@ -108,14 +109,18 @@ $(BUILD)/$(1)/views/$(1)_%.sdc: $(BUILD)/$(1)/6_final.odb flow/write_sdc.tcl con
 endef
 $(foreach level,$(LEVELS),$(eval $(call sdc_rules,$(level))))
 
-# hand-off of both levels: GDS, LEF, Liberty by corner, netlist, SPEF, SDC by mode, and the UPF
+# hand-off of both levels: GDS, DEF, LEF, Liberty and SPEF by corner, netlist,
+# SDC by mode, the UPF, and a manifest with each file's checksum
+# A corner's SPEF is the one that its timing view was written from.
 HANDOFF := $(BUILD)/handoff
-handoff_files = $(call final,$(1)) $(call views,$(1)) $(call sdc_views,$(1))
+corner_spefs = $(foreach corner,$(CORNERS),$(BUILD)/$(1)/views/$(1)_$(corner).spef)
+handoff_files = $(filter-out %.spef,$(call final,$(1))) $(call views,$(1)) $(call corner_spefs,$(1)) $(call sdc_views,$(1))
 .PHONY: handoff
-handoff: $(foreach level,$(LEVELS),$(call handoff_files,$(level))) $(UPF)
+handoff: $(foreach level,$(LEVELS),$(call handoff_files,$(level))) $(UPF) scripts/handoff_manifest.py
 	rm -rf $(HANDOFF)
 	$(foreach level,$(LEVELS),mkdir -p $(HANDOFF)/$(level) && cp $(call handoff_files,$(level)) $(HANDOFF)/$(level)/ &&) true
 	cp $(UPF) $(HANDOFF)/$(TOP)/
+	python3 scripts/handoff_manifest.py $(HANDOFF) > $(HANDOFF)/MANIFEST.tsv
 
 # targets by level and stage
 define stage_targets
@@ -138,7 +143,7 @@ all: handoff
 synth: synth-stage synth-top
 
 # checks
-.PHONY: equivalence-stage equivalence-top equivalence-final-stage equivalence-final-top signoff signoff-stage signoff-top signoff-own-checks
+.PHONY: equivalence-stage equivalence-top equivalence-final-stage equivalence-final-top signoff signoff-stage signoff-top signoff-own-checks signoff-timing-checks
 equivalence-stage: $(BUILD)/$(STAGE)/synth/$(STAGE).v
 	$(call prove_equal,$(STAGE),$<,synth)
 equivalence-top: $(BUILD)/$(TOP)/synth/$(TOP).v
@@ -154,14 +159,18 @@ equivalence-final-top: $(BUILD)/$(TOP)/equivalence_netlist.v
 # The sign-off command at both levels, each run recorded in runs/signoff.csv,
 # and the project's own checks beside it. make -k signoff runs them all even
 # where one fails.
-OWN_CHECKS := check-floorplan power-taps check-rails port-clocks flat-timing shift xsim domain-off
+OWN_CHECKS := check-floorplan power-taps check-rails port-clocks flat-timing timing-model-check bench shift xsim domain-off
 .PHONY: own-checks
 # The own checks run on the final netlists, so they wait for both layouts.
 # Started any earlier, two of them would each write the placed netlists at once.
 SIGNOFF_CORES ?= 8
-signoff: signoff-stage signoff-top signoff-own-checks
+# these read the sign-off command's extraction of both levels
+AFTER_SIGNOFF := flat-timing timing-model-check
+signoff: signoff-stage signoff-top signoff-own-checks signoff-timing-checks
 signoff-own-checks: final-stage final-top
-	$(MAKE) --no-print-directory own-checks
+	$(MAKE) --no-print-directory $(filter-out $(AFTER_SIGNOFF),$(OWN_CHECKS))
+signoff-timing-checks: signoff-top
+	$(MAKE) --no-print-directory -k $(AFTER_SIGNOFF)
 signoff-stage: final-stage views-stage
 	signoff run signoff/$(STAGE).toml -j $(SIGNOFF_CORES) --record
 signoff-top: final-top signoff-stage
@@ -174,9 +183,14 @@ flat_dir = $(TIMING_CHECKS)/flat
 port_clocks_dir = $(TIMING_CHECKS)/port_clocks
 
 # flat timing: $(1) results, $(2) corner, $(3) more variables
+# Both levels' wires are the sign-off command's extraction of the same corner,
+# max RC at slow and min RC at fast, so the flat run waits for both sign-off runs.
+signoff_spef = $(BUILD)/signoff/$(1)/parasitics/$(SIGNOFF_CORNER_$(2)).spef
+SIGNOFF_CORNER_slow := slow_1p08V_125C
+SIGNOFF_CORNER_fast := fast_1p32V_m40C
 flat_timing = $(call layout_env,$(TOP)) RESULTS=$(1) CORNER=$(2) \
 	STAGE_NETLIST=$(BUILD)/$(STAGE)/final/$(STAGE).v TOP_NETLIST=$(BUILD)/$(TOP)/final/$(TOP).v \
-	STAGE_SPEF=$(BUILD)/$(STAGE)/final/$(STAGE).spef TOP_SPEF=$(BUILD)/$(TOP)/final/$(TOP).spef $(3) \
+	STAGE_SPEF=$(call signoff_spef,$(STAGE),$(2)) TOP_SPEF=$(call signoff_spef,$(TOP),$(2)) $(3) \
 	$(LAYOUT) -exit -no_init -threads $(LAYOUT_THREADS) -log $(1)/logs/flat_$(2).log scripts/flat_timing.tcl
 
 # port clocks: $(1) level, $(2) results, $(3) more variables
@@ -201,6 +215,29 @@ flat-timing-bad:
 	grep -q 'wrong SPEF: .* describes jd_top, not jd_stage' $(flat_dir)/bad_spef/logs/flat_slow.log
 	! $(call flat_timing,$(flat_dir)/bad_period,slow,MODES=func4 SDC_func4=tests/cases/flat_short_period.sdc)
 	grep -q '^flat jd_top func4 slow: .*FAIL (negative setup slack' $(flat_dir)/bad_period/logs/flat_slow.log
+
+# the partition's timing views against flat timing of its boundary at the top, each corner in a session of its own
+timing_model_dir = $(TIMING_CHECKS)/timing_model
+timing_model_check = $(call layout_env,$(TOP)) RESULTS=$(1) CORNER=$(2) $(3) \
+	$(LAYOUT) -exit -no_init -threads $(LAYOUT_THREADS) -log $(1)/logs/timing_model_$(2).log \
+	scripts/timing_model_check.tcl
+.PHONY: timing-model-check timing-model-check-bad
+timing-model-check:
+	@mkdir -p $(timing_model_dir)/logs
+	status=0; \
+	$(call timing_model_check,$(timing_model_dir),slow) || status=1; \
+	$(call timing_model_check,$(timing_model_dir),typ) || status=1; \
+	$(call timing_model_check,$(timing_model_dir),fast) || status=1; \
+	exit $$status
+
+# a view with one setup arc removed, and the fast view given as the slow one, each refused for that reason
+timing-model-check-bad:
+	@mkdir -p $(timing_model_dir)/bad/logs $(timing_model_dir)/bad_corner/logs
+	python3 tests/cases/spoil_timing_view.py $(BUILD)/$(STAGE)/views/$(STAGE)_slow.lib $(timing_model_dir)/bad/$(STAGE)_slow.lib
+	! $(call timing_model_check,$(timing_model_dir)/bad,slow,MODES=func4 STAGE_VIEW=$(timing_model_dir)/bad/$(STAGE)_slow.lib)
+	grep -q '^  func4 u_stage1 up_data\[5\] clk input setup: UNEXPLAINED' $(timing_model_dir)/bad/logs/timing_model_slow.log
+	! $(call timing_model_check,$(timing_model_dir)/bad_corner,slow,STAGE_VIEW=$(BUILD)/$(STAGE)/views/$(STAGE)_fast.lib)
+	grep -q "wrong view: .* is library 'jd_stage_fast', not jd_stage_slow" $(timing_model_dir)/bad_corner/logs/timing_model_slow.log
 
 port-clocks:
 	@mkdir -p $(port_clocks_dir)/$(STAGE)/logs $(port_clocks_dir)/$(TOP)/logs

@@ -111,6 +111,31 @@ foreach mode $modes {
   set setup_tns [total_negative_slack -max]
   set hold_wns [worst_slack -min]
   set hold_tns [total_negative_slack -min]
+
+  # worst slack by the level that holds the endpoint
+  set level_slack [dict create]
+  foreach holder {jd_stage jd_top} {
+    dict set level_slack max $holder inf
+    dict set level_slack min $holder inf
+  }
+  foreach pin [sta::endpoints] {
+    set holder [expr {[string match u_stage*/* [get_full_name $pin]] ? "jd_stage" : "jd_top"}]
+    foreach {delay property} {max slack_max min slack_min} {
+      set slack [get_property $pin $property]
+      if {[string is double -strict $slack] && $slack < [dict get $level_slack $delay $holder]} {
+        dict set level_slack $delay $holder $slack
+      }
+    }
+  }
+  foreach holder {jd_stage jd_top} {
+    set line [format "flat level %s %s %s: setup WNS %.3f, hold WNS %.3f" $holder $mode $corner \
+      [dict get $level_slack max $holder] [dict get $level_slack min $holder]]
+    puts $line
+    set channel [open $summary a]
+    puts $channel $line
+    close $channel
+  }
+
   set faults {}
   if {$setup_wns < 0} {
     lappend faults "negative setup slack"
