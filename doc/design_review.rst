@@ -56,7 +56,7 @@ the case, and says where that has not run yet.
      - serious
      - The central channel had to carry both stage links, about 190 signals on 133 tracks.
      - ``up_`` pins on the partition's south edge and ``dn_`` pins on its north edge, so those links cross the row channel.
-     - floorplan check of pin edges; the top's global route without overflow at placement and after the tree (runs/top_utilization.rst)
+     - floorplan check of pin edges; the top's global route, which is not free of overflow: on layout-14 it ends with 3 gcell edges one track over the router's reduced capacity, each with free tracks, at TopMetal1 strap columns in the band, where the strap's via stacks to the Metal1 rails take about four horizontal tracks per gcell (52 tracks on 24 edges on layout-13, most at the central channel's foot; runs/signoff_runs.rst, layout-14). A listed miss.
    * - DR9
      - serious
      - The band's west half could not hold five macros.
@@ -112,11 +112,65 @@ the case, and says where that has not run yet.
      - Identical stages had no number, so bypassing two shifted ring addresses.
      - jd_stage has a static stage_id input. Ring nodes answer absolute addresses, so frames to bypassed stages return unanswered.
      - ``two_stage``, ring addressing
+   * - D1
+     - serious
+     - Under the start rule as written, a stage formed the soft decisions of window p+1 during pass p from the statistic rows of its bank, which could still hold an older window's statistics while the stage before was still sending window p+1.
+     - The start rule and the stage internals now say what the RTL does: decisions of a window are formed only once the link input has written its statistics, and pass p waits for the decisions of window p.
+     - checker in every RTL run of the testbench (``jd_statistic_order_check``): every soft-decision read finds its own field's and window's statistic written by the link input; no read failed in the 12 runs
+   * - D2
+     - serious
+     - pwr_off_ack stays high during power-up after stages 3 and 4 are released. A controller that raised pwr_off_req again before pwr_off_ack fell would see both high and could cut a live rail.
+     - The handshake is four-phase: pwr_off_req rises only while pwr_off_ack is low and falls only while it is high. The port table gives pwr_off_ack's real meaning.
+     - ``power_rearm`` (request raised again the cycle after pwr_off_ack falls, every field against the model); assertion that stages 3 and 4 are isolated, in core reset and bypassed whenever both signals are high; the testbench's controller asserts the four-phase rule
+   * - D3
+     - minor
+     - Pass 22 has no window whose statistics it could wait for, so the start rule read literally never starts it.
+     - Pass 22 waits for pass 21 alone.
+     - every testbench run ends its fields
+   * - D4
+     - minor
+     - Stage 4's dn_ready was not specified. Held low, it would stop stage 4 and its tap.
+     - Stage 4's dn_ready is tied high in the top.
+     - ``workload``, ``single``
+   * - D5
+     - minor
+     - The stated latency of one field time plus about four passes a stage does not follow from the lag.
+     - The latency is not a specified figure. Throughput and order are.
+     - none needed
+   * - D6
+     - minor
+     - Without the overlap of a field's last and first passes, LANES = 2 no longer carries nine carriers (23 x 512 cycles against 11,574).
+     - Recorded as a departure. The block is built with LANES = 4, which meets twelve carriers without the overlap (5,888 cycles against 8,680).
+     - ``workload``, FIGURE field_interval_cycles
+   * - D7
+     - minor
+     - A short core reset during the settings snapshot handshake was not specified, so a field could take an older snapshot.
+     - A core reset ends the handshake, and the next field's snapshot is requested afresh.
+     - ``snapshot_reset`` (5-cycle core resets at four points of the handshake, a weight written after each, the next field against the model)
+   * - D8
+     - minor
+     - After a core reset with pwr_off_req high, it was not stated that the ring resets of stages 3 and 4 are held.
+     - The ring domain holds them whenever the stages are bypassed (already so in the RTL), now stated.
+     - ``core_reset``, ``power_rearm``
+   * - D9
+     - minor
+     - The first clk edge that may carry a transfer after rst_n was not given, nor what a core reset does to a field being sent to the decoder.
+     - Both are stated: the third rising edge after release, and a field cut by a core reset ends without sym_last and is dropped by the decoder.
+     - ``core_reset``
 
-Two departures from the plan have not had a review of their own: the
+The rows D1 to D9 come from a review of two departures from the plan: the
 overlap of a field's last and first passes is not built (DR10), and a stage
-starts a pass one pass behind the stage before, where the plan had about
-2.5. Both are measured by the workload run.
+starts pass p once the stage before has finished its pass p+1, where the plan
+had a lag of about 2.5 passes. The reviewer had no part in the design and got only the
+requirements and this specification. The cases worked were the field
+interval in every mode and across a mode change with its drain, the residual
+banks and response halves under the lag for fields f, f+1 and f+2, a stall of
+sym_ready over several field times, and a core reset in mid-field. All but
+the findings above were found sound, the field interval within 8,680 cycles
+in both modes among them (5,888 measured by ``workload``). No
+RTL change followed: the two serious cases are covered by a checker and an
+assertion that passed in every testbench run, and the specification now
+states the rules that the RTL already kept.
 
 The reviewers also checked and found sound the five-cycle residual update, the
 two residual banks and response halves under the stage lag, the SRAM read

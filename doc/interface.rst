@@ -32,7 +32,7 @@ sym_ready      in    1     clk
 sym_last       out   1     clk      on word 175 of a field
 sym_data       out   64    clk      symbol word
 pwr_off_req    in    1     clk      power controller asks for stages 3 and 4 off
-pwr_off_ack    out   1     clk      stages 3 and 4 bypassed, isolated and in reset
+pwr_off_ack    out   1     clk      high from the end of power-down to the end of power-up
 ring_clk       in    1              ring clock, 20 MHz, asynchronous to clk
 ring_rst_n     in    1              ring reset, low, asynchronous assert
 ring_in_valid  in    1     ring_clk ring from the previous node
@@ -207,10 +207,16 @@ Power control
 -------------
 
 The power controller and the block use one request and one acknowledge, both
-on clk. The controller cuts VDD_SW only while pwr_off_req and pwr_off_ack are
-both high, and keeps it off while pwr_off_req stays high. To restore it, it
-switches VDD_SW on, waits until the rail is stable and then lowers
-pwr_off_req.
+on clk, as a four-phase handshake. The controller raises pwr_off_req only
+while pwr_off_ack is low and lowers it only while pwr_off_ack is high. It cuts
+VDD_SW only while both are high, and keeps it off while pwr_off_req stays
+high. To restore it, it switches VDD_SW on, waits until the rail is stable and
+then lowers pwr_off_req. Note that pwr_off_ack stays high during power-up
+until stages 3 and 4 are back in the ring, after their resets and isolation
+have been released, so a request raised again before pwr_off_ack falls would
+let the controller cut a live rail. The testbench's controller asserts the
+rule, and the testbench asserts that stages 3 and 4 are isolated, held in
+core reset and bypassed whenever both signals are high.
 
 Power-down: pwr_off_req rises. The top admits no new field and waits until the
 last stage has delivered every admitted field. It then drops its join request
@@ -224,6 +230,9 @@ two-stage fields, releases the core resets of stages 3 and 4, waits 16 cycles,
 releases isolation and raises its join request. The ring domain releases the
 ring resets of stages 3 and 4, joins them at a gap and reports it, and the top
 lowers pwr_off_ack. Admission then resumes in four-stage mode.
+
+The ring domain holds the ring resets of stages 3 and 4 whenever they are
+bypassed, so after any reset they rejoin with their ring logic cleared.
 
 A gap is a cycle in which stage 2's ring output is not valid, is at a frame
 boundary and was not valid in the four cycles before. The ring domain switches
@@ -259,8 +268,15 @@ running and fields already accepted keep their settings.
 
 While a reset is asserted, and until its synchronizer releases the logic, no
 port of that clock domain accepts a transfer: ready outputs are low, valid
-outputs are low and the ring output carries no valid beat. The first cycle
-after release may carry a transfer. With scan_mode high the resets pass
+outputs are low and the ring output carries no valid beat. Each synchronizer
+has two stages, so the first transfer can take place at the third rising edge
+of the domain's clock after its reset rises. A core reset while a field is
+being sent to the decoder drops sym_valid before the field's 176 words are
+out and without sym_last. The decoder must drop that part of a field.
+
+A core reset during the settings snapshot ends the handshake. The next
+field's snapshot is requested afresh and holds every ring write that took
+effect before the ring domain saw the new request. With scan_mode high the resets pass
 around the synchronizers and act on every flop at once, so these rules hold
 from the reset's assertion to its release, even for a pulse shorter than one
 clock period.

@@ -204,12 +204,15 @@ Chips 16p to 16p+15 become final in pass p for p = 0 to 20, chips 336 to 366
 in pass 21, and none in pass 22. The last flag marks the final word of the
 field, the statistic of window 21 and code 15. Every stage receives and sends
 exactly this order. The top sends the samples as the residual and zero
-decisions.
+decisions. Stage 4's dn_ready is tied high in the top and its dn_
+outputs are left open, so the last stage never waits on its downstream link.
 
 A stage works through a field in 23 passes. Pass p updates the residual with
 window p (for p up to 21) and then matched-filters window p-1 (for p from 1).
-A stage starts pass p once it holds the chips up to min(16p+31, 366) and the
-statistics of window p, and its previous pass is complete. It starts a field
+A stage starts pass p once it holds the chips up to min(16p+31, 366), has
+formed the soft decisions of window p from that window's statistics, and has
+completed its previous pass. Pass 22 only matched-filters and waits for pass
+21 alone. It starts a field
 only when the residual bank of the field's parity has finished the field two
 before, and the response half of that parity likewise.
 
@@ -248,9 +251,11 @@ field interval for 9 carriers              11,574       11,574
 
 The field interval for twelve carriers is three uplink slots of two fields in
 5 ms at 125 MHz, 625,000 / 72 = 8,680 cycles. All four stages work on the same
-field at once: stage s+1 starts pass p as soon as stage s has finished its
-pass p+1, so the chain delivers one field per stage time and the latency is
-one field time plus about four passes a stage. The block is built with
+field at once. Stage s+1 can start pass p once stage s has sent the statistics
+of window p, which stage s forms in its pass p+1, so each stage runs behind
+the one before by about two passes and the transfer of the statistics. The
+chain delivers one field per stage time. The latency from admission to the
+last tap beat is not a specified figure. Throughput and order are. The block is built with
 LANES = 4. At LANES = 2 a field takes 23 passes, more than nine carriers
 allow, since the overlap of a field's last pass with the next field's first
 pass is not built. LANES = 2 is therefore not offered.
@@ -272,10 +277,11 @@ Stage internals
 ~~~~~~~~~~~~~~~
 
 Offset 31 carries a zero response, so chip 16p+31 gets no update in pass p
-and counts as zero in the matched filter. The soft decisions of the next
-window are formed during the current pass, one code every two cycles, and a
-pass starts back to back with the one before when its data are there, else
-after the nine-cycle pipeline of the previous pass has drained. The chips of
+and counts as zero in the matched filter. The soft decisions of window
+p+1 are formed during pass p, one code every two cycles, as soon as the link
+input has written that window's statistics into the bank. A pass starts back
+to back with the one before when its decisions and chips are there, else after
+the nine-cycle pipeline of the previous pass has drained. The chips of
 pass p leave after the write-back of pair 7 (p up to 20) or pair 15
 (p = 21). Responses are forwarded once all 272 kind-1 words are in. The
 residual bank's port serves, in falling priority, the pass engine, the
