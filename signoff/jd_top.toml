@@ -33,6 +33,27 @@ gds = "build/jd_stage/final/jd_stage.gds"
 lib = { slow = "build/jd_stage/views/jd_stage_slow.lib", typical = "build/jd_stage/views/jd_stage_typ.lib", fast = "build/jd_stage/views/jd_stage_fast.lib" }
 
 
+# The flow reads the kit's own cell Liberty, and sign-off must read the same:
+# the platform's copy is an older revision whose delays differ by up to 0.28 ns
+# on one of the partition's paths.
+[[corner]]
+name = "slow_1p08V_125C"
+role = "slow"
+rc = "max"
+lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib"
+
+[[corner]]
+name = "typ_1p20V_25C"
+role = "typical"
+rc = "nom"
+lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib"
+
+[[corner]]
+name = "fast_1p32V_m40C"
+role = "fast"
+rc = "min"
+lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib"
+
 # the flow reads the kit's own views; sign-off must read the same technology LEF
 [platform]
 lef = [
