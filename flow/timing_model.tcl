@@ -18,20 +18,6 @@ if {[[[ord::get_db_block] findNet clk] getWire] ne "NULL"} {
   set_case_analysis 0 [get_ports scan_mode]
   extract_parasitics -ext_model_file [extraction_rules_file]
   write_spef $results/views/${level}_$corner.spef
-
-  # Sign-off extracts once and scales the capacitance by corner, max RC at
-  # slow and min RC at fast. The view takes the same wires, so the
-  # partition's clock-to-output at the top is the one that sign-off sees.
-  array set capacitance_factor {slow 1.12 typ 1 fast 0.88}
-  set channel [open $results/views/${level}_$corner.spef]
-  set spef [read $channel]
-  close $channel
-  if {![regsub -line {^\*C_UNIT 1 PF$} $spef "*C_UNIT $capacitance_factor($corner) PF" spef]} {
-    error "no *C_UNIT 1 PF line in the extraction of $level"
-  }
-  set channel [open $results/views/${level}_$corner.spef w]
-  puts -nonewline $channel $spef
-  close $channel
   read_spef $results/views/${level}_$corner.spef
 } else {
   set_wire_values
