@@ -95,7 +95,6 @@ $(BUILD)/$(1)/views/$(1).lef: $(BUILD)/$(1)/6_final.odb $(call layout_script,$(1
 	$$(call run_layout,$(1),$(call layout_script,$(1),abstract),abstract,ABSTRACT_SOURCE=$$<)
 $(BUILD)/$(1)/views/$(1)_%.lib: $(BUILD)/$(1)/6_final.odb $(call layout_script,$(1),timing_model)
 	$$(call run_layout,$(1),$(call layout_script,$(1),timing_model),timing_model_$$*,ABSTRACT_SOURCE=$$< CORNER=$$*)
-$(BUILD)/$(1)/views/$(1)_%.spef: $(BUILD)/$(1)/views/$(1)_%.lib ;
 endef
 $(foreach level,$(LEVELS),$(eval $(call view_rules,$(level))))
 
@@ -111,14 +110,20 @@ $(foreach level,$(LEVELS),$(eval $(call sdc_rules,$(level))))
 
 # hand-off of both levels: GDS, DEF, LEF, Liberty and SPEF by corner, netlist,
 # SDC by mode, the UPF, and a manifest with each file's checksum
-# A corner's SPEF is the one that its timing view was written from.
+# A corner's SPEF is the final extraction with the capacitance factor that
+# sign-off applies to it, max RC at slow and min RC at fast.
 HANDOFF := $(BUILD)/handoff
-corner_spefs = $(foreach corner,$(CORNERS),$(BUILD)/$(1)/views/$(1)_$(corner).spef)
-handoff_files = $(filter-out %.spef,$(call final,$(1))) $(call views,$(1)) $(call corner_spefs,$(1)) $(call sdc_views,$(1))
+SPEF_CAPACITANCE_slow := 1.12
+SPEF_CAPACITANCE_typ := 1
+SPEF_CAPACITANCE_fast := 0.88
+handoff_files = $(filter-out %.spef,$(call final,$(1))) $(call views,$(1)) $(call sdc_views,$(1))
+corner_spef = sed 's/^\*C_UNIT 1 PF$$/*C_UNIT $(SPEF_CAPACITANCE_$(3)) PF/' $(BUILD)/$(1)/final/$(1).spef > $(2)/$(1)_$(3).spef && \
+	grep -q '^\*C_UNIT $(SPEF_CAPACITANCE_$(3)) PF$$' $(2)/$(1)_$(3).spef
 .PHONY: handoff
-handoff: $(foreach level,$(LEVELS),$(call handoff_files,$(level))) $(UPF) scripts/handoff_manifest.py
+handoff: $(foreach level,$(LEVELS),$(call handoff_files,$(level)) $(call final,$(level))) $(UPF) scripts/handoff_manifest.py
 	rm -rf $(HANDOFF)
 	$(foreach level,$(LEVELS),mkdir -p $(HANDOFF)/$(level) && cp $(call handoff_files,$(level)) $(HANDOFF)/$(level)/ &&) true
+	$(foreach level,$(LEVELS),$(foreach corner,$(CORNERS),$(call corner_spef,$(level),$(HANDOFF)/$(level),$(corner)) &&)) true
 	cp $(UPF) $(HANDOFF)/$(TOP)/
 	python3 scripts/handoff_manifest.py $(HANDOFF) > $(HANDOFF)/MANIFEST.tsv
 

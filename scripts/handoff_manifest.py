@@ -9,7 +9,7 @@ STAGES = [
     (r"\.gds$", "final database and GDS merge (flow/final.tcl, flow/gds.py)"),
     (r"\.def$", "final database (flow/final.tcl)"),
     (r"\.v$", "final netlist (flow/final.tcl)"),
-    (r"_(slow|typ|fast)\.spef$", "final extraction with the corner's capacitance factor"),
+    (r"_(slow|typ|fast)\.spef$", "final extraction with sign-off's capacitance factor for the corner"),
     (r"\.lef$", "abstract (flow/abstract.tcl)"),
     (r"_(slow|typ|fast)\.lib$", "timing model, one corner a session (flow/timing_model.tcl)"),
     (r"_(func|func2|func4|shift)\.sdc$", "constraints of the mode from the routed database (flow/write_sdc.tcl)"),
