@@ -56,7 +56,7 @@ the case, and says where that has not run yet.
      - serious
      - The central channel had to carry both stage links, about 190 signals on 133 tracks.
      - ``up_`` pins on the partition's south edge and ``dn_`` pins on its north edge, so those links cross the row channel.
-     - floorplan check of pin edges; the top's global route, which is not free of overflow: on layout-14 it ends with 3 gcell edges one track over the router's reduced capacity, each with free tracks, at TopMetal1 strap columns in the band, where the strap's via stacks to the Metal1 rails take about four horizontal tracks per gcell (52 tracks on 24 edges on layout-13, most at the central channel's foot; runs/signoff_runs.rst, layout-14). A listed miss.
+     - floorplan check of pin edges; the top's global route, which is not free of overflow: on layout-14 it ends with 10 tracks over the router's reduced capacity on 10 gcell edges, each with free tracks, at TopMetal1 strap columns in the band, where the straps' via stacks to the Metal1 rails take about four horizontal tracks per gcell, and across the central channel at the partitions' side pins, where the channel's strap pair takes ten vertical tracks in each middle gcell column (52 tracks on 24 edges on layout-13, most at the channel's foot; runs/signoff_runs.rst, layout-14). A listed miss.
    * - DR9
      - serious
      - The band's west half could not hold five macros.
@@ -155,7 +155,7 @@ the case, and says where that has not run yet.
    * - D9
      - minor
      - The first clk edge that may carry a transfer after rst_n was not given, nor what a core reset does to a field being sent to the decoder.
-     - Both are stated: the third rising edge after release, and a field cut by a core reset ends without sym_last and is dropped by the decoder.
+     - Both are stated: no transfer before the third rising edge after the reset rises, and a field cut by a core reset ends without sym_last and is dropped by the decoder.
      - ``core_reset``
 
 The rows D1 to D9 come from a review of two departures from the plan: the

@@ -269,8 +269,9 @@ running and fields already accepted keep their settings.
 While a reset is asserted, and until its synchronizer releases the logic, no
 port of that clock domain accepts a transfer: ready outputs are low, valid
 outputs are low and the ring output carries no valid beat. Each synchronizer
-has two stages, so the first transfer can take place at the third rising edge
-of the domain's clock after its reset rises. A core reset while a field is
+has two stages, so no transfer is accepted before the third rising edge of
+the domain's clock after its reset rises. A stream's ready shows the first
+cycle that takes one. A core reset while a field is
 being sent to the decoder drops sym_valid before the field's 176 words are
 out and without sym_last. The decoder must drop that part of a field.
 
