@@ -204,7 +204,7 @@ Chips 16p to 16p+15 become final in pass p for p = 0 to 20, chips 336 to 366
 in pass 21, and none in pass 22. The last flag marks the final word of the
 field, the statistic of window 21 and code 15. Every stage receives and sends
 exactly this order. The top sends the samples as the residual and zero
-decisions. Stage 4's dn_ready is tied high in the top and its dn_
+decisions. Stage 4's dn_ready is tied high in the top and its ``dn_``
 outputs are left open, so the last stage never waits on its downstream link.
 
 A stage works through a field in 23 passes. Pass p updates the residual with

@@ -73,6 +73,17 @@ sof-stage-6 40ef5d4  jd_stage sign-off, PASS     +0.349 s/o   0       +0.099 -  
 sof-top-14  40ef5d4  jd_top   sign-off, PASS     +0.885 s/o   0       +0.141 -            0            power 286 mW, IR 0.70%     signoff_runs.rst
 mutants-2   d150778  jd_top   mutants            -            -       -      -            -            -                          mutants_2.rst
 mutants-stg 3919152  jd_stage mutants            -            -       -      -            -            -                          mutants_stage.rst
+gr-trial-3  40ef5d4  jd_top   global route       -            -       -      50 to 4      -            foot of the channel        signoff_runs.rst
+review-1    dfcfaa9  jd_top   RTL bench, 12 runs -            -       -      -            -            departures' checkers pass  departure_review.rst
+layout-14   b374ae6  jd_top   final, ECO         +0.63 flow   0       +0.10  10           0            foot cleared               signoff_runs.rst
+ci-10       dac2cfd  both     CI from a clone    -            -       -      -            -            -                          (28 passed, 0 failed)
+views-1     f252d6a  jd_top   sign-off timing    -0.015 s/o   -       met    3            0            min_period, views reverted signoff_runs.rst
+clean-3     dac2cfd  both     make signoff, stop -            -       -      -            -            partition 26 checks passed (stopped: platform Liberty)
+timing-1    95b05ab  jd_top   sign-off timing    +0.579 s/o   0       +0.109 -            -            kit Liberty, 69 of 69      signoff_runs.rst
+ci-11       07c9c30  both     CI from a clone    -            -       -      -            -            -                          (28 passed, 0 failed)
+sof-stage-7 9cd34b8  jd_stage sign-off, PASS     +0.159 s/o   0       +0.083 -            0            clean-4, kit Liberty       signoff_runs.rst
+sof-top-15  9cd34b8  jd_top   sign-off, PASS     +0.579 s/o   0       +0.109 10           0            clean-4, power 289 mW      signoff_runs.rst
+own-10      9cd34b8  both     own checks         +0.158 flat  0       +0.083 -            -            clean-4, sign-off wires    flat_timing.rst
 =========== ======== ======== ================== ============ ======= ====== ============ ============ ========================== =======================
 
 RTL freeze: the RTL is frozen at commit e2c4b37, the last commit that

@@ -580,3 +580,191 @@ worst SRAM output load         59.19 fF     9.05 fF
 VSS's worst point is now a clock buffer in the central channel
 (clkbuf_7_2__f_clk at 1820.6, 1810.3 um), 8.42 mV below the taps.
 
+
+layout-14: the central channel's foot cleared
+---------------------------------------------
+
+Layout-13's global route ended with 52 tracks over the router's reduced
+capacity on 24 gcell edges after repair (50 on 20 before it), every edge with
+free tracks. The route stage's congestion report, which lists each edge over
+its reduced capacity, put 37 of the first 50 in the central channel's foot,
+the gcell row from 633.6 to 640.8 um that straddles the partitions' south
+edge at 638.82 um, across the channel from x = 1800.0 to 1828.8 um::
+
+    Vertical capacity:14 usage:25 congestion:11   (1800.0, 633.6) - (1807.2, 640.8)
+    Vertical capacity:10 usage:21 congestion:11   (1807.2, 633.6) - (1814.4, 640.8)
+    Vertical capacity:17 usage:26 congestion:9    (1821.6, 633.6) - (1828.8, 640.8)
+    Vertical capacity:11 usage:18 congestion:7    (1814.4, 633.6) - (1821.6, 640.8)
+
+The rest were single tracks at the partitions' side pins in the channel
+(y = 1137 to 1166 um) and in the band. The global guides of the 84 nets that
+cross the foot's north edge gave two causes.
+
+1. The band's Metal2 region cut (50% on top of the layer's 30%) reached the
+   foot's gcell row, because it ran up to the partitions' edge. It halved
+   Metal2 in the one row where the taps, the clock branches and the controls
+   of the central channel turn into the band. Cutting only to 612 um on the
+   same clock-tree database took the first overflow from 50 to 14 tracks.
+2. The tap bypass region spanned the whole hub, from stage 1's link pins
+   (x = 1714.9 to 1780.2 um) to stage 4's output pins, over the twelve rows
+   under the partitions. The diodes of 21 of stage 1's ``up_`` pins found no
+   room under their pins and were legalized into the channel at
+   x = 1804 to 1814 um, y = 639 to 654 um, so 20 of the link's nets climbed
+   the foot and came back down to their pins.
+
+Both were mended at their cause (commit b374ae6). The region now starts one
+row height east of stage 1's link pins, where it still holds its 72 cells
+under the channel's foot, and the band's cut ends at the pin edge of the SRAM
+row under the partitions (514.08 um), so the hub's top rows and the foot keep
+the channels' Metal2 reserve. No diode stands in the channel any more (79
+diodes at stage 1's pins, none between x = 1800 and 1831 um).
+
+Each attempt was judged by the route stage's global route, first on the
+clock-tree database it changed and then after the stage's repair, at four
+threads. Figures are tracks over the reduced capacity, on that many edges:
+
+====================================================== ============= ============= ===========================================
+attempt                                                first route   after repair  where the rest stood
+====================================================== ============= ============= ===========================================
+layout-13                                              50 on 20      52 on 24      channel foot 37, side pins, band
+band cut ends at 612 um                                14 on 11      -             foot 10, side pins 3, band 1
+band cut ends at 626.4 um                              33 on 25      -             foot 14, side pins 13
+hub left out of the band cut                           22 on 17      -             foot 11, band 6
+link flops set under stage 1's pins                    138 on 45     -             foot and channel up to 670 um (rejected)
+1. bypass region off the link pins, cut ends at 612    8 on 7        10 on 10      side pins 5, band 3
+1. the same, cut ends at the SRAM row's pin edge       11 on 11      10 on 10      band strap columns, side pins
+2. 1 at 612 um, Metal2 reserve 20% outside the band    4 on 4        10 on 10      band strap columns, side pins
+3. 1 at 612 um, no clock rule on 26 channel clock nets 14 on 14      -             band strap columns
+====================================================== ============= ============= ===========================================
+
+Attempt 1 is the layout. Attempt 2 gave the channels the same Metal2 reserve
+as Metal4, since they hold only repeaters, ties and diodes, and attempt 3 took
+the non-default rule (double spacing) off the clock nets in the channel,
+where ten of them cross the side pins' rows. Neither lowered the overflow
+after repair, so neither was kept. What stands after attempt 1 is one track
+on each of a few edges, and those edges lie at TopMetal1 strap columns
+(x = 698, 763, 2131 to 2145 um) or at the partitions' side pins. At a strap
+column the grid's via stacks from the Metal1 rails to TopMetal1 take about
+four horizontal tracks in every gcell (capacity 19 to 20 against 24 beside
+it), and in the channel the pair of straps takes ten vertical tracks in each
+of the two middle gcell columns. Narrower stacks would free them, at the cost
+of the rails' via resistance and so of the static IR drop, which sign-off
+would have to judge; that was not tried.
+
+``make all`` then built layout-14 at commit b374ae6. The route stage
+reports::
+
+    [INFO GRT-9010] 11 gcell edges exceed the adjusted capacity by 11 tracks; all have free tracks.
+    [INFO GRT-9010] 10 gcell edges exceed the adjusted capacity by 10 tracks; all have free tracks.
+
+The congestion report lists nine of those edges: five horizontal ones at
+TopMetal1 strap columns in the band (x = 763 and 2131 to 2145 um), one track
+over each, and four vertical ones across the central channel at the
+partitions' side pins (y = 1137.6 to 1144.8 um), one of them two tracks over. The router and the ECO stage end with no violation, and the flow's
+extracted worst slack is +0.63 ns for setup and +0.10 ns for hold. Global
+overflow is therefore not zero, and the README lists it as a miss.
+
+A second build wrote the partition's timing views from the flow's extraction
+scaled by 1.12 at slow and 0.88 at fast (commit f252d6a), as sign-off scales
+its own. Its top routed with 3 tracks over on 3 edges, but the slow view's
+minimum period on clk came out at 8.015 ns, and a timing run of the top's
+sign-off command (``--only timing``) failed::
+
+    FAIL  slack        67 of 69 items passed, 246 s
+            fail min_period/func4/slow_1p08V_125C: -0.015191 ns (at least 0), u_stage1/clk; 4 of 4 endpoints miss
+
+The path behind that period, u_control.step_code[16] to
+``g_lane[3].u_lane.g_sum[0].sum_imag[20]``, has +0.158 ns on sign-off's slow
+extraction and +0.059 ns on the flow's scaled one. The flow's extraction
+carries about 4% more capacitance than sign-off's (410 against 394 pF over
+the partition's nets, same rules and via resistances), and the model's
+minimum period takes no common-path credit (0.083 ns on this path). The views
+went back to the nominal wires (commit d0c2fb8), so layout-14 is the first
+build, and the top's sign-off sees the partitions' clock-to-output at slow
+about 0.065 ns short (runs/timing_model.rst). Flat timing, which reads
+sign-off's extraction of both levels, times those boundary paths at the true
+corners.
+
+Sign-off on the kit's cell Liberty
+----------------------------------
+
+Flat timing on sign-off's slow extraction (runs/flat_timing.rst)
+put the partition's worst path at +0.158 ns, where the partition's
+sign-off had +0.349 ns for its worst path and +0.440 ns for this one,
+u_control.step_code[16] to ``g_lane[3].u_lane.g_sum[0].sum_imag[20]``. The
+same path timed alone in the partition, on the same netlist, SPEF and
+constraints, gave +0.158 ns with the kit's cell Liberty
+(``$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib``, revision 0.1.4) and
++0.439 ns with the flow platform's copy (revision 0.1.3), which the sign-off
+command reads when the configuration names no corners. The inverter
+``_38731_`` on that path alone takes 0.612 ns against 0.601 ns, and the data
+arrives 0.275 ns later with revision 0.1.4. Synthesis, the layout flow, the
+partition's timing views and flat timing all read the kit's files, so
+sign-off was judging a different library from the one the design was built
+for. Both configurations now name the three corners with the kit's cell
+Liberty (commit 95b05ab); the SRAMs' views, which differ only in a date
+line, stay as the command takes them.
+
+clean-3 had started on the earlier configuration and was stopped once its
+partition run had passed 26 checks. timing-1, the top's timing group alone
+(``--only timing``) on the kit's Liberty and layout-14's nominal views,
+passed 69 of 69 items, with setup +0.579 ns at slow (``u_builder.token[6][1]``
+to ``u_builder.energy[20]``), hold +0.109 ns at fast and min_period +0.251 ns.
+
+clean-4: make signoff from a clean clone, on layout-14
+-------------------------------------------------------
+
+clean-4 is ``make -k -j2 signoff THREADS=8 SIGNOFF_CORES=8`` in a fresh
+clone of commit 9cd34b8, with an empty build folder. It rebuilt both levels
+(layout-14 for the top, the partition's layout-9 unchanged), ran the sign-off
+command on the partition (sof-stage-7) and then on the top (sof-top-15), both
+with --record, ran the project's own checks beside them, and flat timing and
+the timing-view check after them. make ended with status 0::
+
+    SIGNOFF PASS jd_stage: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    PASS  drc          3 of 3 items passed, 2908 s
+            note: black boxes, not checked inside: jd_stage (passed in .../build/signoff/jd_stage/report.json)
+    PASS  goals        2 of 2 items passed, 0 s
+    SIGNOFF PASS jd_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+Both configurations read the locked limits, with the outline goals
+(``die_area_um2`` 1,812,912 um2 against 1,815,000 and 9,953,087 um2 against
+9,960,000), and the kit's cell Liberty. The top's DRC ran the kit's main and
+extra rules. The own checks that the run made::
+
+    22 passed, 0 failed                      (floorplan check, jd_stage)
+    25 passed, 0 failed                      (floorplan check, jd_top)
+    TAPS PASS
+    RAILS PASS
+    bench: 12 runs pass, RTL checkers included
+    SHIFT PASS                               (every chain at both levels)
+    XSIM PASS: 10 control outputs known in 2540 cycles   (RTL and netlists)
+    DOMAIN-OFF PASS: 9 outputs of jd_top known in 36068 cycles
+    flat jd_top func4 slow: setup WNS 0.158 TNS 0.000, hold WNS 0.210 TNS 0.000, unconstrained 0: PASS
+    flat jd_top func4 fast: setup WNS 2.977 TNS 0.000, hold WNS 0.083 TNS 0.000, unconstrained 0: PASS
+    timing model check slow: 5828 arcs compared, 70 view-only, 8 flat-only: PASS
+
+The port-clock report and the flat runs of func2 and shift passed as well.
+``make flat-timing-bad timing-model-check-bad`` in the same build then saw
+each check refuse its spoiled inputs, and ``make handoff`` wrote the hand-off
+set with its manifest.
+
+================================ ============ ============ ============ ============
+figure                           sof-stage-6  sof-stage-7  sof-top-14   sof-top-15
+================================ ============ ============ ============ ============
+layout                           layout-9     layout-9     layout-13    layout-14
+cell Liberty at sign-off         platform     kit          platform     kit
+setup, slow corner               +0.349 ns    +0.159 ns    +0.885 ns    +0.579 ns
+hold, fast corner                +0.099 ns    +0.083 ns    +0.141 ns    +0.109 ns
+static IR drop, worst rail       0.088%       0.090%       0.70% VSS    0.71% VSS
+power in the workload            60.6 mW      61.3 mW      285.6 mW     289.2 mW
+worst SRAM output load           -            55.73 fF     9.05 fF      10.22 fF
+mutants, control mutants         26/30, 19/20 26/30, 19/20 26/30, 18/20 26/30, 18/20
+lines and branches covered       99.7, 99.6%  99.7, 99.6%  99.1, 99.1%  99.1, 99.1%
+================================ ============ ============ ============ ============
+
+The lower slack of both levels comes from the cell Liberty, not the layout:
+the partition's files are those of layout-9, and its worst path is the one
+that the kit's revision makes 0.28 ns slower (above). At the top, VDD drops
+0.39% and VDD_SW 0.32%. The figures of sof-stage-6 and sof-top-14, and of the
+step-by-step runs before them, are superseded by these.
