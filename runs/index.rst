@@ -84,6 +84,11 @@ ci-11       07c9c30  both     CI from a clone    -            -       -      -  
 sof-stage-7 9cd34b8  jd_stage sign-off, PASS     +0.159 s/o   0       +0.083 -            0            clean-4, kit Liberty       signoff_runs.rst
 sof-top-15  9cd34b8  jd_top   sign-off, PASS     +0.579 s/o   0       +0.109 10           0            clean-4, power 289 mW      signoff_runs.rst
 own-10      9cd34b8  both     own checks         +0.158 flat  0       +0.083 -            -            clean-4, sign-off wires    flat_timing.rst
+rel-stage-1 822075e  jd_stage release, PASS      +0.159 s/o   0       +0.083 -            0            30 checks, record 16 of 16 release.rst
+rel-top-1   822075e  jd_top   release, PASS      +0.579 s/o   0       +0.109 -            0            31 checks, record 16 of 16 release.rst
+rel-stage-2 0076ed7  jd_stage release, PASS      +0.159 s/o   0       +0.083 -            0            release 1.0, 30 checks     release.rst
+rel-top-2   0076ed7  jd_top   release, PASS      +0.579 s/o   0       +0.109 -            0            release 1.0, 31 checks     release.rst
+ci-12       0076ed7  both     CI from a clone    -            -       -      -            -            -                          (28 passed, 0 failed)
 =========== ======== ======== ================== ============ ======= ====== ============ ============ ========================== =======================
 
 RTL freeze: the RTL is frozen at commit e2c4b37, the last commit that

@@ -22,7 +22,7 @@ static IR drop is 0.71% on VSS, 0.39% on VDD and 0.32% on VDD_SW against the
 top's 1.0%, and the block draws 289 mW in the workload. Sign-off reads the
 kit's cell Liberty, the same files as synthesis and the layout flow; until
 commit 95b05ab it read an older copy, under which both levels showed more
-slack (below). Release 1.0 is described at the end.
+slack (`runs/signoff_runs.rst`). Release 1.0 has a section of its own below.
 
 One target is missed: the top's global route is not free of overflow. It
 ends with 10 tracks over the router's reduced capacity on 10 gcell edges,
@@ -36,8 +36,8 @@ Layout-14 keeps layout-13's top, with no top wire through a partition, and
 clears the central channel's foot: the tap bypass region no longer covers
 stage 1's link pins, and the band's Metal2 reserve ends at the SRAM row under
 the partitions. CI (`bash .ci/run`) closed with "28 passed, 0 failed, 0
-failed as listed in signoff/pending" from a fresh clone of commit 07c9c30,
-with its default eight threads and an empty HOME (run ci-11).
+failed as listed in signoff/pending" from a fresh clone of commit 0076ed7,
+with its default eight threads and an empty HOME (run ci-12).
 
 ## Targets and results
 
@@ -91,7 +91,8 @@ platform's older cell Liberty, and their figures are superseded.
 | jd_top | views-1 | layout-14 with views from scaled wires | timing failed min_period by 15 ps | views reverted |
 | both | clean-3 | layout-14 | stopped after the partition's 26th check | sign-off switched to the kit's Liberty |
 | both | clean-4 (sof-stage-7, sof-top-15, own-10) | layout-9, layout-14 | SIGNOFF PASS at both levels, own checks pass | global route overflow, listed |
-| jd_stage | rel-stage-1 | layout-9, at commit 822075e | SIGNOFF PASS with `--release`, 30 checks, figures within 2% of clean-4's | none |
+| both | rel-stage-1, rel-top-1 | layout-9, layout-14, at commit 822075e | SIGNOFF PASS with `--release`, 30 and 31 checks | none |
+| both | rel-stage-2, rel-top-2 | release 1.0, commit 0076ed7 | SIGNOFF PASS with `--release`, 30 and 31 checks | global route overflow, listed |
 
 The project's own checks (`make -k signoff` runs them beside the command,
 and flat timing and the timing-view check after it) cover the floorplan and
@@ -104,18 +105,25 @@ spoiled input (its `-bad` target).
 
 ## Release 1.0
 
-Release 1.0 is this commit, the first to hold the integration notes and the
-records of clean-4. It contains both levels as layout-14 (the partition's
-layout-9 placed four times), built by `make` from the committed files, and
-nothing that make or the sign-off command reads has changed since clean-4's
-commit 9cd34b8 (`git diff --stat 9cd34b8` lists only `README.md`, `doc/` and
-`runs/`). Both levels are signed off by clean-4, `make -k signoff` from a
-clean clone (sof-stage-7 and sof-top-15, SIGNOFF PASS, every own check
-passing). The release runs, `signoff run --release` at both levels on this
-commit, and the evidence for the requirements' own checks are recorded in
-`runs/release.rst` by the commit that follows. At a block of over 10,000
+Release 1.0 is commit 0076ed7, the first to hold the integration notes and
+the records of clean-4. It contains both levels as layout-14 (the
+partition's layout-9 placed four times), built by `make` from the committed
+files, and nothing that make reads has changed since clean-4's commit
+9cd34b8 (`git diff --stat 9cd34b8 0076ed7` lists only `README.md`, `doc/`
+and `runs/`, where clean-4 recorded `runs/signoff.csv`).
+
+Signed off: both levels by clean-4, `make -k signoff` from a clean clone
+(sof-stage-7 and sof-top-15, SIGNOFF PASS, every own check passing), and by
+the release runs `signoff run --release` on commit 0076ed7, rel-stage-2
+(SIGNOFF PASS, 30 checks) and rel-top-2 (SIGNOFF PASS, 31 checks), both with
+their figures within 2% of clean-4's. The same runs on the commit before,
+822075e (rel-stage-1, rel-top-1), passed as well. At a block of over 10,000
 cells `--release` leaves out the kit's extra DRC rules; the full runs of
-clean-4 ran them at both levels with no marker.
+clean-4 ran them at both levels with no marker. CI from a fresh clone of
+0076ed7 closed with "28 passed, 0 failed, 0 failed as listed in
+signoff/pending" (ci-12). The evidence for the requirements' own checks,
+the top's LVS with the partitions on their rails, the rail check on the GDS
+and the domain-off simulation, is in `runs/release.rst`.
 
 Not signed off, or standing as a listed miss:
 
