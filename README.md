@@ -174,7 +174,7 @@ checks coverage.
 | `upf/` | power intent |
 | `flow/` | layout scripts, one per flow stage, including the ECO stage |
 | `tools/` | synthesis script, tool make include, hooks and tool notes (see `tools/README.rst`) |
-| `scripts/` | the project's own checks: floorplan and scan targets, taps, rails, flat timing, port clocks, the CI gate |
+| `scripts/` | the project's own checks: floorplan and scan targets, taps, rails, flat timing, the partition's timing views, port clocks, the CI gate; the hand-off manifest |
 | `signoff/` | sign-off configurations, the specification's limits, pending items |
 | `runs/` | table of runs, run records, report excerpts and layout pictures |
 
@@ -182,7 +182,8 @@ checks coverage.
 
 `make` rebuilds every result from the committed files: synthesis, layout,
 the ECO stage and the hand-off of both levels in `build/handoff/` (GDS, DEF,
-LEF, Liberty for each corner, netlist, SPEF, SDC for each mode, and the UPF).
+LEF, Liberty and SPEF for each corner, netlist, SDC for each mode, the UPF
+and `MANIFEST.tsv`).
 `make -k signoff` runs the sign-off command on both levels and then the
 project's own checks. `make ci` runs what CI runs. The test command is
 
