@@ -86,3 +86,9 @@ max = 8680
 [[goal]]
 figure = "die_area_um2"
 max = 9960000
+
+# release 1.1: 5% of the core period kept beyond the uncertainty, at every corner and mode,
+# so that the partition's timing views can carry corner wires and derate
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.40
