@@ -83,7 +83,7 @@ $(eval $(call step,$(1),2_pdn,1_floorplan.odb,pdn,,$(SCAN_REPLACE)))
 $(eval $(call step,$(1),3_place,2_pdn.odb,place,,$(SCAN_STITCH)))
 $(eval $(call step,$(1),4_cts,3_place.odb,cts))
 $(eval $(call step,$(1),5_route,4_cts.odb,route))
-$(eval $(call step,$(1),5_eco,5_route.odb,eco,,$(ROUTED_REPAIR)))
+$(eval $(call step,$(1),5_eco,5_route.odb,eco,,$(ROUTED_REPAIR) $(MARKER_REPAIR)))
 $(eval $(call step,$(1),6_final,5_eco.odb,final,$(call final,$(1))))
 endef
 $(call layout_rules,$(STAGE))
@@ -93,7 +93,7 @@ $(call layout_rules,$(TOP),$(call views,$(STAGE)))
 define view_rules
 $(BUILD)/$(1)/views/$(1).lef: $(BUILD)/$(1)/6_final.odb $(call layout_script,$(1),abstract)
 	$$(call run_layout,$(1),$(call layout_script,$(1),abstract),abstract,ABSTRACT_SOURCE=$$<)
-$(BUILD)/$(1)/views/$(1)_%.lib: $(BUILD)/$(1)/6_final.odb $(call layout_script,$(1),timing_model)
+$(BUILD)/$(1)/views/$(1)_%.lib: $(BUILD)/$(1)/6_final.odb $(BUILD)/$(1)/final/$(1).spef $(call layout_script,$(1),timing_model)
 	$$(call run_layout,$(1),$(call layout_script,$(1),timing_model),timing_model_$$*,ABSTRACT_SOURCE=$$< CORNER=$$*)
 endef
 $(foreach level,$(LEVELS),$(eval $(call view_rules,$(level))))

@@ -1,4 +1,5 @@
 set level $::env(LEVEL)
+set flow_dir [file dirname [file normalize [info script]]]
 set results $::env(RESULTS)
 set reports $results/reports
 file mkdir $reports
@@ -93,6 +94,54 @@ proc extraction_rules_file {} {
   return $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 }
 
+# Sign-off scales the capacitance of one nominal extraction for each corner:
+# max RC at slow, min RC at fast. The flow's routed timing takes the same
+# wires, so that its repairs, reports and the partition's timing views see
+# what sign-off will see.
+array set wire_scale {
+  slow 1.12
+  typ  1
+  fast 0.88
+}
+
+# Extraction of the routed wires, written nominal and read by corner. The
+# layout tool's own extraction read 4.1% more capacitance than sign-off's on
+# the partition, because it also counts router patches, via pads and the
+# cells' pin metal, and none of its settings matched sign-off net by net. So
+# the routed DEF is extracted by the open extractor with the kit's rules, as
+# sign-off does, and the views and hand-off wires are the ones it will time.
+proc extract_wires {spef} {
+  global level flow_dir
+  set def [file rootname $spef]_extract.def
+  write_def $def
+  set block_lef ""
+  if {$level eq "jd_top"} {
+    set block_lef [file normalize $::env(STAGE_VIEWS)/jd_stage.lef]
+  }
+  exec env EXTRACT_DEF=$def EXTRACT_SPEF=$spef BLOCK_LEF=$block_lef \
+    {*}$::env(EXTRACTOR) -no_splash -no_init -threads $::env(THREADS) -exit \
+    $flow_dir/extract.tcl >@ stdout 2>@ stderr
+  file delete $def
+  read_wires $spef
+}
+
+# a nominal extraction, read with each corner's scale
+proc read_wires {spef} {
+  global corners wire_scale
+  foreach name $corners {
+    set scaled [file rootname $spef]_$name.spef
+    exec sed "s/^\\*C_UNIT 1 PF\$/*C_UNIT $wire_scale($name) PF/" $spef > $scaled
+    if {[exec grep -c "^\\*C_UNIT $wire_scale($name) PF\$" $scaled] != 1} {
+      error "no capacitance unit to scale in $spef"
+    }
+    if {[llength $corners] > 1} {
+      read_spef -corner $name $scaled
+    } else {
+      read_spef $scaled
+    }
+  }
+}
+
 # Wire values per micron, from the extraction of the routed partition. The
 # technology LEF's layer values gave 0.6 times the extracted capacitance, which
 # left 0.7 ns of setup unseen until extraction.
@@ -102,11 +151,14 @@ proc set_wire_values {} {
 }
 
 # Sign-off reads the slow corner with 1.12 times the extraction's nominal
-# capacitance and the fast one with 0.88 times. The repairs keep that much in
-# hand: 15% of every slew and load limit, and 0.2 ns of setup once the wires
-# are routed, the gap seen between the flow's and sign-off's worst path.
+# capacitance and the fast one with 0.88 times, and asks for 0.40 ns of setup
+# slack beyond the uncertainty. The repairs keep 15% of every slew and load
+# limit in hand, and aim every setup repair at 0.6 ns. With the earlier aim of
+# 0 ns before routing and 0.2 ns after it, paths that met that aim kept weak
+# gates on large nets (an inv_1 driving 108 fF took 0.61 ns of the partition's
+# worst path), and the partition signed off at 0.16 ns.
 set limit_margin 15
-set routed_setup_margin 0.2
+set setup_margin 0.6
 
 # half-perimeter of a net's pins
 proc net_span {net} {
@@ -279,8 +331,11 @@ proc block_partitions {} {
 # Every SRAM output is captured by a flop at the macro's pins. In the top's
 # full band, global placement drew some of those flops 230 um along the SRAM's
 # edge toward their loads, and the repair buffer that followed left the SRAM
-# pin at its load limit (64.2 fF at sign-off against 64 fF). Each capture flop
-# is set under its pin, in the rows below the SRAM, and legalized from there.
+# pin at its load limit (64.2 fF at sign-off against 64 fF). In the partition
+# the same drift left pins driving up to 55.7 fF, and with the setup aim raised
+# a 512x64 read into its capture flop became the worst path (0.36 ns). At both
+# levels each capture flop is set under its pin, in the rows below the SRAM,
+# and legalized from there.
 proc place_capture_flops {} {
   set block [ord::get_db_block]
   set moved 0

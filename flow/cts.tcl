@@ -18,7 +18,7 @@ estimate_parasitics -placement
 # electrical and timing repair
 # Hold into the SRAMs' address and data pins needs a margin of 0.1 ns.
 repair_design -slew_margin $limit_margin -cap_margin $limit_margin
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin 0.1
 detailed_placement
 check_placement -verbose

@@ -12,12 +12,10 @@ if {[info exists ::env(ROUTED_REPAIR)] && $::env(ROUTED_REPAIR) ne ""} {
   source $::env(ROUTED_REPAIR)
 } else {
   # one round on extracted wires
-  extract_parasitics -ext_model_file [extraction_rules_file]
-  write_spef $results/5_eco_before.spef
-  read_spef $results/5_eco_before.spef
+  extract_wires $results/5_eco_before.spef
   global_route -start_incremental
   repair_design -slew_margin $limit_margin -cap_margin $limit_margin
-  repair_timing -setup -setup_margin $routed_setup_margin
+  repair_timing -setup -setup_margin $setup_margin
   repair_timing -hold -hold_margin 0.1
   detailed_placement
   global_route -end_incremental
@@ -36,15 +34,18 @@ filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_placement -verbose
 detailed_route -output_drc $reports/5_eco_drc.rpt
+
+# the markers that the router's rounds leave
+if {[info exists ::env(MARKER_REPAIR)] && $::env(MARKER_REPAIR) ne ""} {
+  source $::env(MARKER_REPAIR)
+}
 check_antennas -report_file $reports/5_eco_antennas.rpt
 
 # saved ahead of the extraction, which drops the router's patches
 write_checkpoint 5_eco
 
 # timing on the extracted result
-extract_parasitics -ext_model_file [extraction_rules_file]
-write_spef $results/5_eco.spef
-read_spef $results/5_eco.spef
+extract_wires $results/5_eco.spef
 report_checks -path_delay max -group_path_count 5 > $reports/5_eco_setup.rpt
 report_checks -path_delay min -group_path_count 5 > $reports/5_eco_hold.rpt
 report_worst_slack -max > $reports/5_eco.rpt

@@ -10,9 +10,7 @@ write_def $results/final/$level.def
 write_verilog $results/final/$level.v
 
 # extracted wires
-extract_parasitics -ext_model_file [extraction_rules_file]
-write_spef $results/final/$level.spef
-read_spef $results/final/$level.spef
+extract_wires $results/final/$level.spef
 
 # checks on the routed database
 check_placement -verbose

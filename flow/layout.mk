@@ -4,6 +4,8 @@
 
 LAYOUT ?= $(PNR_EXE)
 LAYOUT_GUI ?= openroad -gui
+# the open extractor, which reads the routed DEF with the kit's rules as sign-off does
+export EXTRACTOR ?= openroad
 LAYOUT_THREADS ?= $(THREADS)
 
 export UPF ?= upf/jd_top.upf
@@ -17,6 +19,7 @@ $(foreach level,$(LEVELS),$(foreach checkpoint,$(layout_checkpoints),\
   $(eval $(BUILD)/$(level)/$(checkpoint).odb: flow/common.tcl)))
 $(foreach level,$(LEVELS),$(eval $(BUILD)/$(level)/1_floorplan.odb: flow/floorplan.tcl))
 $(foreach level,$(LEVELS),$(eval $(BUILD)/$(level)/6_final.odb: flow/gds.py))
+$(foreach level,$(LEVELS),$(eval $(BUILD)/$(level)/5_eco.odb $(BUILD)/$(level)/6_final.odb: flow/extract.tcl))
 $(foreach level,$(LEVELS),$(eval $(BUILD)/$(level)/views/$(level).lef: flow/common.tcl))
 $(BUILD)/$(TOP)/1_floorplan.odb: $(UPF)
 

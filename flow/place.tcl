@@ -23,9 +23,7 @@ if {$timed} {
   global_placement -density $density -routability_driven
 }
 
-if {$level eq "jd_top"} {
-  place_capture_flops
-}
+place_capture_flops
 
 # chains are stitched by location once the cells have one
 if {[info exists ::env(SCAN_STITCH)] && $::env(SCAN_STITCH) ne ""} {

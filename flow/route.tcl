@@ -35,7 +35,7 @@ global_route -congestion_report_file $reports/5_route_congestion.rpt
 # repair on routed estimates
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin 0.1
 detailed_placement
 global_route -end_incremental

@@ -6,7 +6,7 @@ source [file dirname [info script]]/common.tcl
 set ::skip_port_drivers 1
 open_design $::env(ABSTRACT_SOURCE)
 
-# extracted wires once the partition is routed, estimates before
+# the final extraction once the partition is routed, estimates before
 file mkdir $results/views
 if {[[[ord::get_db_block] findNet clk] getWire] ne "NULL"} {
   set ::clock_tree_built 1
@@ -16,9 +16,7 @@ if {[[[ord::get_db_block] findNet clk] getWire] ne "NULL"} {
   # functional modes never see. That path is timed in the partition's own
   # shift mode.
   set_case_analysis 0 [get_ports scan_mode]
-  extract_parasitics -ext_model_file [extraction_rules_file]
-  write_spef $results/views/${level}_$corner.spef
-  read_spef $results/views/${level}_$corner.spef
+  read_wires $results/final/$level.spef
 } else {
   set_wire_values
   estimate_parasitics -placement

@@ -107,9 +107,7 @@ if {$routed} {
 # slack of this mode at both corners, from extracted wires once routed and
 # from placement estimates before
 if {$routed} {
-  extract_parasitics -ext_model_file [extraction_rules_file]
-  write_spef $reports/check_flow.spef
-  read_spef $reports/check_flow.spef
+  extract_wires $reports/check_flow.spef
 } else {
   set_wire_values
   estimate_parasitics -placement
