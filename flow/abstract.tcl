@@ -5,5 +5,5 @@ open_design $::env(ABSTRACT_SOURCE)
 # Shapes are kept apart, since an obstruction merged over TopMetal1 would
 # cover the supply pins that the top's TopMetal2 straps must reach.
 file mkdir $results/views
-write_abstract_lef -bloat_factor 1 $results/views/$level.lef
+write_abstract_lef -bloat_factor 0 $results/views/$level.lef
 
