@@ -9,6 +9,8 @@ SDC_HELPER_DIR := /opt/signoff
 
 # the router's own repair of a routed database, sourced by flow/eco.tcl
 ROUTED_REPAIR := tools/hooks/routed_repair.tcl
+# the router's own cure of markers left on the routed database, also sourced by flow/eco.tcl
+MARKER_REPAIR := tools/hooks/marker_repair.tcl
 
 # The sources are copied first, so that the reference of the equivalence
 # check reads the same text as synthesis while the RTL is being edited.
@@ -47,6 +49,7 @@ define run_layout
 	STAGE_VIEWS=$(BUILD)/$(STAGE)/views \
 	THREADS=$(THREADS) \
 	ROUTED_REPAIR=$(ROUTED_REPAIR) \
+	MARKER_REPAIR=$(MARKER_REPAIR) \
 	$(4) \
 	$(PNR_EXE) -exit -no_init -threads $(THREADS) -log $(BUILD)/$(1)/logs/$(3).log $(2)
 endef

@@ -3,7 +3,7 @@
 # earlier steps, for the SRAMs' address and data pins, and setup and the limits
 # the margins of flow/common.tcl.
 repair_routed_timing \
-  -setup_margin $routed_setup_margin \
+  -setup_margin $setup_margin \
   -hold_margin 0.1 \
   -extract_args [list -ext_model_file [extraction_rules_file]] \
   -design_args [list -slew_margin $limit_margin -cap_margin $limit_margin] \
