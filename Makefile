@@ -223,7 +223,11 @@ flat-timing-bad:
 
 # the partition's timing views against flat timing of its boundary at the top, each corner in a session of its own
 timing_model_dir = $(TIMING_CHECKS)/timing_model
-timing_model_check = $(call layout_env,$(TOP)) RESULTS=$(1) CORNER=$(2) $(3) \
+SIGNOFF_CORNER_typ := typ_1p20V_25C
+timing_model_check = $(call layout_env,$(TOP)) RESULTS=$(1) CORNER=$(2) \
+	STAGE_VIEW=$(BUILD)/$(STAGE)/views/$(STAGE)_$(2).lib \
+	STAGE_NETLIST=$(BUILD)/$(STAGE)/final/$(STAGE).v TOP_NETLIST=$(BUILD)/$(TOP)/final/$(TOP).v \
+	STAGE_SPEF=$(call signoff_spef,$(STAGE),$(2)) TOP_SPEF=$(call signoff_spef,$(TOP),$(2)) $(3) \
 	$(LAYOUT) -exit -no_init -threads $(LAYOUT_THREADS) -log $(1)/logs/timing_model_$(2).log \
 	scripts/timing_model_check.tcl
 .PHONY: timing-model-check timing-model-check-bad
@@ -235,14 +239,22 @@ timing-model-check:
 	$(call timing_model_check,$(timing_model_dir),fast) || status=1; \
 	exit $$status
 
-# a view with one setup arc removed, and the fast view given as the slow one, each refused for that reason
+# a view with one setup arc removed, the fast view given as the slow one, and a view with its clock-to-output 30 ps
+# faster, each refused for that reason
+# The typ view is the one made faster, because its clock-to-output max arcs were within the bound on clean-4, so
+# there the refusal comes from the change alone.
 timing-model-check-bad:
-	@mkdir -p $(timing_model_dir)/bad/logs $(timing_model_dir)/bad_corner/logs
+	@mkdir -p $(timing_model_dir)/bad/logs $(timing_model_dir)/bad_corner/logs $(timing_model_dir)/bad_faster/logs
 	python3 tests/cases/spoil_timing_view.py $(BUILD)/$(STAGE)/views/$(STAGE)_slow.lib $(timing_model_dir)/bad/$(STAGE)_slow.lib
 	! $(call timing_model_check,$(timing_model_dir)/bad,slow,MODES=func4 STAGE_VIEW=$(timing_model_dir)/bad/$(STAGE)_slow.lib)
 	grep -q '^  func4 u_stage1 up_data\[5\] clk input setup: UNEXPLAINED' $(timing_model_dir)/bad/logs/timing_model_slow.log
 	! $(call timing_model_check,$(timing_model_dir)/bad_corner,slow,STAGE_VIEW=$(BUILD)/$(STAGE)/views/$(STAGE)_fast.lib)
 	grep -q "wrong view: .* is library 'jd_stage_fast', not jd_stage_slow" $(timing_model_dir)/bad_corner/logs/timing_model_slow.log
+	python3 tests/cases/spoil_timing_view.py --faster 0.030 $(BUILD)/$(STAGE)/views/$(STAGE)_typ.lib \
+	  $(timing_model_dir)/bad_faster/$(STAGE)_typ.lib
+	! $(call timing_model_check,$(timing_model_dir)/bad_faster,typ,MODES=func4 STAGE_VIEW=$(timing_model_dir)/bad_faster/$(STAGE)_typ.lib)
+	grep -qE '^  func4 u_stage[1-4] [^ ]+ clk clock-to-output max (rise|fall): view [0-9.]+, flat [0-9.]+, excess [0-9.]+ ns$$' \
+	  $(timing_model_dir)/bad_faster/logs/timing_model_typ.log
 
 port-clocks:
 	@mkdir -p $(port_clocks_dir)/$(STAGE)/logs $(port_clocks_dir)/$(TOP)/logs
