@@ -153,12 +153,16 @@ proc set_wire_values {} {
 # Sign-off reads the slow corner with 1.12 times the extraction's nominal
 # capacitance and the fast one with 0.88 times, and asks for 0.40 ns of setup
 # slack beyond the uncertainty. The repairs keep 15% of every slew and load
-# limit in hand, and aim every setup repair at 0.6 ns. With the earlier aim of
-# 0 ns before routing and 0.2 ns after it, paths that met that aim kept weak
-# gates on large nets (an inv_1 driving 108 fF took 0.61 ns of the partition's
-# worst path), and the partition signed off at 0.16 ns.
+# limit in hand, and aim every setup repair at 0.6 ns in the partition and
+# 0.5 ns at the top. With the earlier aim of 0 ns before routing and 0.2 ns
+# after it, paths that met that aim kept weak gates on large nets (an inv_1
+# driving 108 fF took 0.61 ns of the partition's worst path), and the
+# partition signed off at 0.16 ns. At the top 0.6 ns left 21 tracks of
+# global-route overflow at the read pins of u_resp0 in the band, where the
+# repair buffered the SRAM's read nets, and 0.5 ns left 10, as in release
+# 1.0, with +0.70 ns on the flow's wires.
 set limit_margin 15
-set setup_margin 0.6
+set setup_margin [expr {$level eq "jd_top" ? 0.5 : 0.6}]
 
 # half-perimeter of a net's pins
 proc net_span {net} {
