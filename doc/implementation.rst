@@ -55,10 +55,13 @@ Metal4 at a pitch of 0.96 um, and pins on the east edge on Metal3 at 0.84 um,
 except the clocks, resets and test controls, which stand 3.36 um apart so that
 the top's clock nets, which are routed with a wider rule, reach their pins clean.
 Every pin is 0.3 um wide and 2 um deep, at both levels. The partition's router
-joins a pin at its inner end, and the abstract shows those joins, bloated by
-one spacing, as obstructions. With pins 1 um deep these reached down to
-0.74 um from the edge, and the top's router broke Metal4 spacing to them at
-three partition pins.
+joins a pin wherever it finds room, and the abstract shows those joins as
+obstructions. With pins 1 um deep these reached down to 0.74 um from the edge,
+and the top's router broke Metal4 spacing to them at three partition pins.
+With the abstract's shapes grown by one spacing to merge, a join at the outer
+end of dn_data[59] merged with its neighbours' wiring into obstructions over
+the pin, and the top's router broke Metal4 spacing there on u_stage1 and
+u_stage2. The abstract therefore keeps the shapes along its edges as drawn.
 
 ======= ============================ ===================================================
 edge    place                        pins, in order
@@ -173,12 +176,14 @@ of a 0.11 um2 gate, whose partition side is 49. Stage 4's ``up_`` pins face the
 switched row channel, which has no rows, so their diodes were legalized 50 um
 or more away and drew 69 links into the junction of the channels.
 
-Global placement draws some of the band SRAMs' capture flops toward their
-loads, up to 230 um along the SRAM's edge, and the repair buffer between left
-u_resp0's A_DOUT[31] at 64.2 fF against its limit of 64 fF at sign-off. The
+Global placement draws some of the SRAMs' capture flops toward their loads,
+up to 230 um along the SRAM's edge. In the band the repair buffer between left
+u_resp0's A_DOUT[31] at 64.2 fF against its limit of 64 fF at sign-off, and in
+the partition an SRAM output drove up to 55.7 fF, which made a 512x64 read
+the partition's worst path once the repairs aimed higher. At both levels the
 place stage therefore sets every capture flop under its pin, in the first row
 below the SRAM's keep-out, before the chains are stitched and the cells are
-legalized.
+legalized. The partition's worst SRAM output load is then 9.6 fF.
 
 ============================================ ======================
 figure                                       value
@@ -210,6 +215,16 @@ channel, so the tree runs along the band to the channel's foot and up the
 channel, and reaches both rows at the same distance from the channel's middle.
 Within each level the tree is built from sg13g2_buf_2 to sg13g2_buf_16 with at
 most eight sinks in a cluster, because the kit's Liberty allows a fanout of 8.
+
+The tree builder is given no limit on skew, and it spends skew on the data
+paths as it finds them at placement. In the partition the registers behind
+the lanes' clock gates then see the clock 0.34 to 0.41 ns before the
+controller's registers (1.21 to 2.10 ns of latency at slow). A limit of
+0.12 ns balanced the tree within 0.10 ns, but only by building every branch
+to the slowest (2.24 to 2.34 ns, 13 levels), and the partition's slack fell by
+0.03 ns. With 0.2 ns it fell by 0.02 ns against the same layout without a
+limit. The lanes' paths from the step code are closed by sizing instead
+(0.64 ns at sign-off's slow corner).
 
 Power grid
 ----------
@@ -332,15 +347,21 @@ once the clock tree stands, so that the port budgets count from the registers'
 mean clock arrival. Hold is repaired with a margin of 0.1 ns, which the SRAMs'
 address and data pins need.
 
-Sign-off extracts the slow corner with 1.12 times the nominal capacitance of
-the kit's extraction rules and the fast corner with 0.88 times. The flow
-extracts at the nominal value, so its repairs keep 15% of every slew and
-capacitance limit in hand, and the repair on extracted wires aims at 0.2 ns of
-setup. On the first routed partition with the ECO stage the flow read
-+0.10 ns and sign-off -0.03 ns at the slow corner, with 57 pins over the slew
-limit by up to 8%. The ECO stage takes the routed database, extracts it,
-repairs setup, hold, slew and capacitance, routes only what changed, and
-repeats while a round gains. Global routing
+The specification asks for 0.40 ns of setup slack beyond the uncertainty at
+every corner. Every setup repair (behind the clock tree, on the global routes
+and on extracted wires) aims at 0.6 ns in the partition and 0.5 ns at the
+top, and the repairs keep 15% of every slew and capacitance limit in hand. At
+the top 0.6 ns buffered u_resp0's read nets in the band and left 21 tracks of
+global-route overflow there, against 10 at 0.5 ns. With the earlier aim of 0 ns before routing and
+0.2 ns after it, paths that met the aim were left alone, and the partition
+signed off at 0.159 ns with an inv_1 driving 108 fF on its worst path. The
+repair on extracted wires reads the router's own extraction at nominal
+capacitance, which lies between sign-off's slow and fast wires, so the aim
+keeps 0.1 to 0.2 ns beyond the specification's figure. The ECO stage takes the
+routed database, extracts it, repairs setup, hold, slew and capacitance,
+routes only what changed, and repeats while a round gains. Markers that the
+router leaves are met by routing their nets again ahead of the rest. Global
+routing
 keeps 65% of Metal2, 50% of Metal3 and 15% of Metal4 and Metal5 in reserve.
 The top's channels, which hold only repeaters, ties and diodes, keep 30% of
 Metal2, because the central channel needs those tracks for the taps.
@@ -351,8 +372,16 @@ Metal1 rule. The detailed router is called twice, and the second call goes on
 from the first one's wires. In two runs of the top it took the count of
 violations from 52 to 4 and from 10 to 14, and on a clean route it returns at
 once. The routed
-database, its DEF and its netlist are written before extraction, which drops
-the router's patches.
+database, its DEF and its netlist are written before extraction.
+
+The wires that the ECO stage reports, the final SPEF, the partition's timing
+views and the hand-off SPEF come from the open extractor reading the routed
+DEF with the kit's pattern rules, as sign-off does, and on the partition its
+SPEF matched sign-off's. Each corner reads it with sign-off's capacitance
+factor, 1.12 at slow, 1 at typical and 0.88 at fast. The router's own
+extraction read 4.1% more capacitance, because it also counts the router's
+patches, via landing pads and the cells' pin metal, and views written from it
+missed the bound of the timing-view check by 20 to 41 ps.
 
 Wires are estimated at 3.17 ohm and 0.159 fF a micron for signals and 3.30 ohm
 and 0.132 fF for clocks. These values come from the extraction of the routed
@@ -361,11 +390,16 @@ technology LEF's layer values gave 0.6 times the extracted capacitance.
 
 The GDS is the routed DEF, read by KLayout with the kit's layer map, with the
 cells', SRAMs' and partition's own layouts merged in. The abstract of the
-partition keeps each of its shapes (``-bloat_factor 1``), because a merged
-obstruction over TopMetal1 covers its supply pins and the top's straps then
-cannot reach them. Each timing view is written in a session with its corner
-alone, from extracted wires and from constraints without the ports' driving
-cell, which would otherwise be counted into every arc.
+partition keeps each of its shapes as drawn within 10 um of its edges
+(``-bloat_factor 0 -edge_detail 10``), because a merged obstruction over
+TopMetal1 covers its supply pins, and merged obstructions next to a pin leave
+no room for the top's wire into it. Further in, the busy layers are closed,
+as the top's own obstructions close them. Drawn in full, the abstract held
+2.3 million shapes, and sign-off's check of the top's routing took half an
+hour for each strip of the die. Each
+timing view is written in a session with its corner alone, from the final
+extraction scaled for that corner and from constraints without the ports'
+driving cell, which would otherwise be counted into every arc.
 
 The top closes the gaps between those shapes with routing obstructions over
 each partition on Metal2 to TopMetal1, set in the place stage once the grid

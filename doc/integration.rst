@@ -325,9 +325,11 @@ The partition at the top
 The chip uses jd_top's views alone. The partition's views are how the top was
 built and checked, and they are delivered for flat timing and for reference:
 
-- The top places jd_stage from its LEF abstract, which keeps each shape apart,
-  so that the partition's TopMetal1 supply straps stay open to the top's
-  TopMetal2 straps. Its signal pins are on Metal3 and Metal4.
+- The top places jd_stage from its LEF abstract, which keeps each shape
+  within 10 um of the partition's edges as drawn and closes the busy layers
+  further in, so that the partition's TopMetal1 supply straps stay open to
+  the top's TopMetal2 straps and no merged obstruction stands beside a pin.
+  Its signal pins are on Metal3 and Metal4.
 - The top times each partition with the partition's Liberty of the same
   corner, written in a session with that corner alone, from the partition's
   extraction with that corner's capacitance factor, with scan_mode held low
@@ -345,22 +347,19 @@ built and checked, and they are delivered for flat timing and for reference:
   therefore runs beside a partition net, whose coupling neither level's
   extraction would see.
 
-The views were compared with flat timing of the partition's boundary at
-the top, in func4 and func2, on sign-off's extraction of the corner. Input
-setup and hold constraints agree within 0.05 ns on all but a few ring input
-arcs, where the slow view is up to 0.147 ns pessimistic on a falling
-ring_in_data bit. Clock-to-output is where the views are furthest off: at the
-slow corner the flat delay is 0.059 to 0.264 ns longer than the view with
-the 5% derate, and up to 0.120 ns without it, because the views come from the
-nominal wires and carry no derate of their own. At the fast corner the
-early clock-to-output is 0.032 to 0.131 ns shorter than the view, so a hold
-check at the top on a path that leaves a partition is optimistic by up to that
-much when it is timed by the view. Flat timing, which passes with +0.083 ns of
-hold, covers those paths. The views
-leave out the hold arcs of rst_n and ring_rst_n, which the constraints exempt
-by design, and they give arcs for stage_id, scan_en and dn_ready that the top
-holds constant. The full comparison is in the run record of the timing-view
-check.
+The views bound flat timing. ``make timing-model-check`` times the top once
+with the four views and once with the partitions as their netlists and
+SPEF, at each corner, in func4 and func2, on sign-off's extraction of both
+levels, and compares the arrivals at the top's loads of every partition
+output and the required times at the top's driver of every input. A view's
+clock-to-output and input setup may be no faster, and its early
+clock-to-output and input hold no slower, than flat timing by more than
+10 ps, with the derates applied by the timer as sign-off applies them. The
+views are written from the partition's final extraction read with the
+corner's capacitance factor. The figures of the release run are in the run
+record of the timing-view check. The views leave out the hold arcs of rst_n
+and ring_rst_n, which the constraints exempt by design, and they give arcs
+for stage_id, scan_en and dn_ready that the top holds constant.
 
 Hand-off set
 ------------
@@ -386,11 +385,12 @@ jd_top.upf                          jd_top   -                      copied from 
 The corners are slow (1.08 V, 125 °C), typ (1.20 V, 25 °C) and fast (1.32 V,
 -40 °C, the SRAMs' fast views at -55 °C). Each SDC file is plain, and needs
 neither the mode files nor the sign-off command's procedures. A corner's SPEF
-is the extraction by the kit's pattern rules with the capacitance scaled as
-sign-off scales it, 1.12 times at slow (max RC), 1.0 at typ and 0.88 times at
-fast (min RC), and the Liberty view of that corner was written from it.
-Sign-off extracts the routed layout afresh with the same rules, so its
-wires agree with these within the extraction's own settings.
+is the extraction of the routed DEF by OpenROAD's extractor and the kit's
+pattern rules, with the capacitance scaled as sign-off scales it, 1.12 times
+at slow (max RC), 1.0 at typ and 0.88 times at fast (min RC), and the
+Liberty view of that corner was written from it. Sign-off extracts the
+routed layout afresh in the same way, and on the partition both gave the
+same SPEF.
 
 Known limits
 ------------
@@ -412,11 +412,8 @@ Known limits
 - Some figures rest on estimates. The static drop assumes ideal supplies at
   the taps and each partition at the power of its own run, and the power comes
   from one workload. The Liberty views of both levels leave out path
-  exceptions with -through or -to, which can make them too tight, and they are
-  written from the nominal wires, so at the slow corner the top's sign-off
-  sees a partition's clock-to-output about 0.065 ns shorter than on sign-off's
-  own wires. Flat timing on sign-off's extraction of both levels covers those
-  paths. The length of a power-down is estimated.
+  exceptions with -through or -to, which can make them too tight. The length
+  of a power-down is estimated.
 - The top's DRC takes each partition as a black box that passed its own run.
 - Sign-off times func4, func2 and shift. Capture is not a sign-off mode; the
   layout flow, which leaves scan_en and scan_mode free, times its paths.

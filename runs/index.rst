@@ -6,90 +6,110 @@ its main figures at the slow corner. Slack is in ns. A dash means the run did
 not reach or did not measure that figure. Records of the runs are beside this
 table.
 
-=========== ======== ======== ================== ============ ======= ====== ============ ============ ========================== =======================
-run         commit   level    stage reached      WNS          TNS     hold   GR overflow  router DRC   area                       record
-=========== ======== ======== ================== ============ ======= ====== ============ ============ ========================== =======================
-synth-1     5709e42  jd_stage synthesis          +0.14 est.   -       -      -            -            655,494 um2 std cells      first_synthesis.rst
-synth-1     5709e42  jd_top   synthesis          +0.02 est.   -       -      -            -            737,000 um2 std cells      first_synthesis.rst
-layout-1    f4108a9  jd_stage route, extracted   +0.08        0       +0.14  0            0            die 1,782.24 x 1,005.48 um first_layout.rst
-layout-1    f4108a9  jd_top   route, extracted   -15.97       -       +0.14  797          14           die 3,614.40 x 2,778.30 um first_layout.rst
-early-1     83d28c3  jd_stage placement, early   -            -       -      -            -            -                          (sign-off --early PARTIAL)
-netsim-1    a6984ec  both     netlist sims       -            -       -      -            -            -                          netsim.rst
-bench-1     2c52da0  jd_top   RTL bench          -            -       -      -            -            -                          (10 of 10 runs pass)
-mutants-1   f869a34  jd_top   mutants            -            -       -      -            -            -                          (24 of 30, control met)
-placed-1    9802d24  jd_stage placement          -0.042       -0.055  -      -            -            die 1,784.64 x 1,009.26 um placed_timing.rst
-placed-1    9802d24  jd_top   placement          -0.162       -0.162  -      -            -            die 3,619.20 x 2,782.08 um placed_timing.rst
-util-1      b93c6af  jd_stage route              +0.41        0       +0.14  -            0            die 1,749.12 x 1,024.38 um top_utilization.rst
-util-1      b93c6af  jd_top   tree, global route -1.24 clk    -       +0.11  0 / 0        -            die 3,567.36 x 2,740.50 um top_utilization.rst
-ci-3        b93c6af  jd_stage route, extracted   -0.45        -8.29   +0.17  -            0            die 1,751.52 x 1,028.16 um (CI trial, below)
-ci-3        b93c6af  jd_top   route              -1.90 est.   -3.79   +0.14  0            4            die 3,586.56 x 2,755.62 um (CI trial, below)
-stage-eco-1 ff293fd  jd_stage ECO, extracted     +0.10        0       +0.10  -            0            die 1,751.52 x 1,028.16 um closure.rst
-sof-stage-1 ff293fd  jd_stage sign-off           -0.032 s/o   -0.061  +0.119 -            0            power 60.3 mW              closure.rst
-exp-base    90ed3d4  jd_stage global route       -0.13 est.   -       -0.10  4,237        -            -                          channel_congestion.rst
-exp-A       90ed3d4  jd_stage global route       +0.28 est.   -       +0.01  341          -            -                          channel_congestion.rst
-exp-B       90ed3d4  jd_stage global route       +0.42 est.   -       -0.20  19           -            -                          channel_congestion.rst
-layout-2    3260b80  jd_stage ECO, extracted     +0.22        0       +0.12  -            0            die 1,751.52 x 1,028.16 um closure.rst
-layout-2    3260b80  jd_top   ECO, extracted     +0.74        0       +0.14  16           1            die 3,586.56 x 2,755.62 um closure.rst
-layout-3    f2c0eeb  jd_top   ECO, extracted     +0.24        0       +0.13  -            0            die 3,586.56 x 2,755.62 um closure.rst
-layout-4    912b96b  jd_stage ECO, extracted     +0.25        0       +0.11  40           0            die 1,756.80 x 1,031.94 um closure.rst
-sof-top-1   912b96b  jd_top   sign-off           met, 69/69   0       met    -            -            -                          closure.rst
-layout-5    d3ba2df  jd_top   ECO, extracted     +0.51        0       +0.13  7            0            die 3,597.12 x 2,766.96 um closure.rst
-own-2       d3ba2df  both     own checks         +0.25 flat   0       +0.10  -            -            -                          closure.rst
-layout-6    0044c20  jd_top   ECO, extracted     +0.44        0       +0.13  -            0            die 3,597.12 x 2,766.96 um closure.rst
-sof-stage-2 912b96b  jd_stage sign-off           +0.349 s/o   0       +0.099 -            0            power 60.6 mW, IR 0.088%   signoff_runs.rst
-layout-7    1df28d1  jd_top   ECO, extracted     +0.74        0       +0.13  -            0            die 3,597.12 x 2,766.96 um closure.rst
-layout-8    3168599  jd_top   ECO, extracted     +0.74        0       +0.13  -            0            die 3,597.12 x 2,766.96 um closure.rst
-sof-top-4   3168599  jd_top   sign-off, part     met, 69/69   0       met    -            -            -                          signoff_runs.rst
-ci-5        3168599  both     CI from a clone    -            -       -      -            -            -                          (28 passed, 0 failed)
-own-4       3168599  both     own checks         +0.25 flat   0       +0.10  -            -            -                          signoff_runs.rst
-layout-9    ad8a69a  jd_top   ECO, extracted     +1.01        0       +0.13  -            0            die 3,597.12 x 2,766.96 um signoff_runs.rst
-layout-9    ad8a69a  jd_stage ECO, extracted     +0.25        0       +0.11  40           0            die 1,756.80 x 1,031.94 um signoff_runs.rst
-sof-stage-3 912b96b  jd_stage sign-off, PASS     +0.349 s/o   0       +0.099 -            0            power 60.6 mW, IR 0.088%   signoff_runs.rst
-layout-10   dcf740f  jd_top   ECO, extracted     +1.03        0       +0.13  -            0            die 3,597.12 x 2,766.96 um signoff_runs.rst
-own-6       dcf740f  both     own checks         +0.25 flat   0       +0.11  -            -            -                          signoff_runs.rst
-layout-11   c1ea5d9  jd_top   ECO, extracted     +0.81        0       +0.13  -            0            die 3,597.12 x 2,766.96 um signoff_runs.rst
-own-7       c1ea5d9  both     own checks         +0.25 flat   0       +0.11  -            -            -                          signoff_runs.rst
-ci-6        de2debf  both     CI from a clone    -            -       -      -            -            -                          (28 passed, 0 failed)
-layout-12   c9b74a5  jd_top   ECO, extracted     +0.85        0       +0.12  -            0            die 3,597.12 x 2,766.96 um signoff_runs.rst
-sof-top-7   c9b74a5  jd_top   sign-off, part     met, 69/69   0       met    -            -            IR VSS 0.69%               signoff_runs.rst
-own-8       c9b74a5  both     own checks         +0.25 flat   0       +0.11  -            -            -                          signoff_runs.rst
-sof-stage-4 7e9647d  jd_stage sign-off, PASS     +0.349 s/o   0       +0.099 -            0            power 60.6 mW, IR 0.088%   signoff_runs.rst
-ci-7        7e9647d  both     CI from a clone    -            -       -      -            -            -                          (28 passed, 0 failed)
-sof-top-8   7e9647d  jd_top   sign-off, stopped  met, 69/69   0       met    -            -            no partition power         signoff_runs.rst
-sof-top-10  6181f13  jd_top   sign-off, PASS     +0.863 s/o   0       +0.137 -            0            power 285 mW, IR 0.69%     signoff_runs.rst
-clean-1     2438461  both     make signoff, PASS +0.863 s/o   0       +0.137 -            0            same DEFs as layouts 9, 12 signoff_runs.rst
-ci-8        6e209f3  both     CI from a clone    -            -       -      -            -            -                          (28 passed, 0 failed)
-drc-top-1   9f70d72  jd_top   sign-off drc only  -            -       -      -            0            862 rules, 3.9 GB a deck   signoff_runs.rst
-sof-top-11  e37c403  jd_top   sign-off, stopped  -            -       -      -            -            25 checks passed           (stopped for gr-trial-1)
-gr-trial-1  e37c403  jd_top   global route       +1.09 est.   -       -0.23  1,044        -            partitions blocked         signoff_runs.rst
-sof-stage-5 921f761  jd_stage sign-off, PASS     +0.349 s/o   0       +0.099 -            0            clean-2, 28 checks         signoff_runs.rst
-sof-top-12  921f761  jd_top   sign-off, PASS     +0.863 s/o   0       +0.137 -            0            clean-2, extra DRC rules   signoff_runs.rst
-gr-trial-2  921f761  jd_top   global route       +0.90 est.   -       -0.05  52 (try G)   -            partitions blocked, C to G signoff_runs.rst
-layout-13   40ef5d4  jd_top   final, ECO         +0.63 flow   0       +0.12  36           0            no top wire passes through signoff_runs.rst
-own-9       40ef5d4  both     own checks         +0.25 flat   0       +0.11  -            -            top 62.0% placed           signoff_runs.rst
-ci-9        40ef5d4  both     CI from a clone    -            -       -      -            -            -                          (28 passed, 0 failed)
-sof-top-13  40ef5d4  jd_top   sign-off, stopped  met, 69/69   0       met    -            -            lvs: partition run stale   signoff_runs.rst
-sof-stage-6 40ef5d4  jd_stage sign-off, PASS     +0.349 s/o   0       +0.099 -            0            layout-9 rebuilt unchanged signoff_runs.rst
-sof-top-14  40ef5d4  jd_top   sign-off, PASS     +0.885 s/o   0       +0.141 -            0            power 286 mW, IR 0.70%     signoff_runs.rst
-mutants-2   d150778  jd_top   mutants            -            -       -      -            -            -                          mutants_2.rst
-mutants-stg 3919152  jd_stage mutants            -            -       -      -            -            -                          mutants_stage.rst
-gr-trial-3  40ef5d4  jd_top   global route       -            -       -      50 to 4      -            foot of the channel        signoff_runs.rst
-review-1    dfcfaa9  jd_top   RTL bench, 12 runs -            -       -      -            -            departures' checkers pass  departure_review.rst
-layout-14   b374ae6  jd_top   final, ECO         +0.63 flow   0       +0.10  10           0            foot cleared               signoff_runs.rst
-ci-10       dac2cfd  both     CI from a clone    -            -       -      -            -            -                          (28 passed, 0 failed)
-views-1     f252d6a  jd_top   sign-off timing    -0.015 s/o   -       met    3            0            min_period, views reverted signoff_runs.rst
-clean-3     dac2cfd  both     make signoff, stop -            -       -      -            -            partition 26 checks passed (stopped: platform Liberty)
-timing-1    95b05ab  jd_top   sign-off timing    +0.579 s/o   0       +0.109 -            -            kit Liberty, 69 of 69      signoff_runs.rst
-ci-11       07c9c30  both     CI from a clone    -            -       -      -            -            -                          (28 passed, 0 failed)
-sof-stage-7 9cd34b8  jd_stage sign-off, PASS     +0.159 s/o   0       +0.083 -            0            clean-4, kit Liberty       signoff_runs.rst
-sof-top-15  9cd34b8  jd_top   sign-off, PASS     +0.579 s/o   0       +0.109 10           0            clean-4, power 289 mW      signoff_runs.rst
-own-10      9cd34b8  both     own checks         +0.158 flat  0       +0.083 -            -            clean-4, sign-off wires    flat_timing.rst
-rel-stage-1 822075e  jd_stage release, PASS      +0.159 s/o   0       +0.083 -            0            30 checks, record 16 of 16 release.rst
-rel-top-1   822075e  jd_top   release, PASS      +0.579 s/o   0       +0.109 -            0            31 checks, record 16 of 16 release.rst
-rel-stage-2 0076ed7  jd_stage release, PASS      +0.159 s/o   0       +0.083 -            0            release 1.0, 30 checks     release.rst
-rel-top-2   0076ed7  jd_top   release, PASS      +0.579 s/o   0       +0.109 -            0            release 1.0, 31 checks     release.rst
-ci-12       0076ed7  both     CI from a clone    -            -       -      -            -            -                          (28 passed, 0 failed)
-=========== ======== ======== ================== ============ ======= ====== ============ ============ ========================== =======================
+============ ======== ======== ================== ============ ======= ====== ============ ============ ========================== =======================
+run          commit   level    stage reached      WNS          TNS     hold   GR overflow  router DRC   area                       record
+============ ======== ======== ================== ============ ======= ====== ============ ============ ========================== =======================
+synth-1      5709e42  jd_stage synthesis          +0.14 est.   -       -      -            -            655,494 um2 std cells      first_synthesis.rst
+synth-1      5709e42  jd_top   synthesis          +0.02 est.   -       -      -            -            737,000 um2 std cells      first_synthesis.rst
+layout-1     f4108a9  jd_stage route, extracted   +0.08        0       +0.14  0            0            die 1,782.24 x 1,005.48 um first_layout.rst
+layout-1     f4108a9  jd_top   route, extracted   -15.97       -       +0.14  797          14           die 3,614.40 x 2,778.30 um first_layout.rst
+early-1      83d28c3  jd_stage placement, early   -            -       -      -            -            -                          (sign-off --early PARTIAL)
+netsim-1     a6984ec  both     netlist sims       -            -       -      -            -            -                          netsim.rst
+bench-1      2c52da0  jd_top   RTL bench          -            -       -      -            -            -                          (10 of 10 runs pass)
+mutants-1    f869a34  jd_top   mutants            -            -       -      -            -            -                          (24 of 30, control met)
+placed-1     9802d24  jd_stage placement          -0.042       -0.055  -      -            -            die 1,784.64 x 1,009.26 um placed_timing.rst
+placed-1     9802d24  jd_top   placement          -0.162       -0.162  -      -            -            die 3,619.20 x 2,782.08 um placed_timing.rst
+util-1       b93c6af  jd_stage route              +0.41        0       +0.14  -            0            die 1,749.12 x 1,024.38 um top_utilization.rst
+util-1       b93c6af  jd_top   tree, global route -1.24 clk    -       +0.11  0 / 0        -            die 3,567.36 x 2,740.50 um top_utilization.rst
+ci-3         b93c6af  jd_stage route, extracted   -0.45        -8.29   +0.17  -            0            die 1,751.52 x 1,028.16 um (CI trial, below)
+ci-3         b93c6af  jd_top   route              -1.90 est.   -3.79   +0.14  0            4            die 3,586.56 x 2,755.62 um (CI trial, below)
+stage-eco-1  ff293fd  jd_stage ECO, extracted     +0.10        0       +0.10  -            0            die 1,751.52 x 1,028.16 um closure.rst
+sof-stage-1  ff293fd  jd_stage sign-off           -0.032 s/o   -0.061  +0.119 -            0            power 60.3 mW              closure.rst
+exp-base     90ed3d4  jd_stage global route       -0.13 est.   -       -0.10  4,237        -            -                          channel_congestion.rst
+exp-A        90ed3d4  jd_stage global route       +0.28 est.   -       +0.01  341          -            -                          channel_congestion.rst
+exp-B        90ed3d4  jd_stage global route       +0.42 est.   -       -0.20  19           -            -                          channel_congestion.rst
+layout-2     3260b80  jd_stage ECO, extracted     +0.22        0       +0.12  -            0            die 1,751.52 x 1,028.16 um closure.rst
+layout-2     3260b80  jd_top   ECO, extracted     +0.74        0       +0.14  16           1            die 3,586.56 x 2,755.62 um closure.rst
+layout-3     f2c0eeb  jd_top   ECO, extracted     +0.24        0       +0.13  -            0            die 3,586.56 x 2,755.62 um closure.rst
+layout-4     912b96b  jd_stage ECO, extracted     +0.25        0       +0.11  40           0            die 1,756.80 x 1,031.94 um closure.rst
+sof-top-1    912b96b  jd_top   sign-off           met, 69/69   0       met    -            -            -                          closure.rst
+layout-5     d3ba2df  jd_top   ECO, extracted     +0.51        0       +0.13  7            0            die 3,597.12 x 2,766.96 um closure.rst
+own-2        d3ba2df  both     own checks         +0.25 flat   0       +0.10  -            -            -                          closure.rst
+layout-6     0044c20  jd_top   ECO, extracted     +0.44        0       +0.13  -            0            die 3,597.12 x 2,766.96 um closure.rst
+sof-stage-2  912b96b  jd_stage sign-off           +0.349 s/o   0       +0.099 -            0            power 60.6 mW, IR 0.088%   signoff_runs.rst
+layout-7     1df28d1  jd_top   ECO, extracted     +0.74        0       +0.13  -            0            die 3,597.12 x 2,766.96 um closure.rst
+layout-8     3168599  jd_top   ECO, extracted     +0.74        0       +0.13  -            0            die 3,597.12 x 2,766.96 um closure.rst
+sof-top-4    3168599  jd_top   sign-off, part     met, 69/69   0       met    -            -            -                          signoff_runs.rst
+ci-5         3168599  both     CI from a clone    -            -       -      -            -            -                          (28 passed, 0 failed)
+own-4        3168599  both     own checks         +0.25 flat   0       +0.10  -            -            -                          signoff_runs.rst
+layout-9     ad8a69a  jd_top   ECO, extracted     +1.01        0       +0.13  -            0            die 3,597.12 x 2,766.96 um signoff_runs.rst
+layout-9     ad8a69a  jd_stage ECO, extracted     +0.25        0       +0.11  40           0            die 1,756.80 x 1,031.94 um signoff_runs.rst
+sof-stage-3  912b96b  jd_stage sign-off, PASS     +0.349 s/o   0       +0.099 -            0            power 60.6 mW, IR 0.088%   signoff_runs.rst
+layout-10    dcf740f  jd_top   ECO, extracted     +1.03        0       +0.13  -            0            die 3,597.12 x 2,766.96 um signoff_runs.rst
+own-6        dcf740f  both     own checks         +0.25 flat   0       +0.11  -            -            -                          signoff_runs.rst
+layout-11    c1ea5d9  jd_top   ECO, extracted     +0.81        0       +0.13  -            0            die 3,597.12 x 2,766.96 um signoff_runs.rst
+own-7        c1ea5d9  both     own checks         +0.25 flat   0       +0.11  -            -            -                          signoff_runs.rst
+ci-6         de2debf  both     CI from a clone    -            -       -      -            -            -                          (28 passed, 0 failed)
+layout-12    c9b74a5  jd_top   ECO, extracted     +0.85        0       +0.12  -            0            die 3,597.12 x 2,766.96 um signoff_runs.rst
+sof-top-7    c9b74a5  jd_top   sign-off, part     met, 69/69   0       met    -            -            IR VSS 0.69%               signoff_runs.rst
+own-8        c9b74a5  both     own checks         +0.25 flat   0       +0.11  -            -            -                          signoff_runs.rst
+sof-stage-4  7e9647d  jd_stage sign-off, PASS     +0.349 s/o   0       +0.099 -            0            power 60.6 mW, IR 0.088%   signoff_runs.rst
+ci-7         7e9647d  both     CI from a clone    -            -       -      -            -            -                          (28 passed, 0 failed)
+sof-top-8    7e9647d  jd_top   sign-off, stopped  met, 69/69   0       met    -            -            no partition power         signoff_runs.rst
+sof-top-10   6181f13  jd_top   sign-off, PASS     +0.863 s/o   0       +0.137 -            0            power 285 mW, IR 0.69%     signoff_runs.rst
+clean-1      2438461  both     make signoff, PASS +0.863 s/o   0       +0.137 -            0            same DEFs as layouts 9, 12 signoff_runs.rst
+ci-8         6e209f3  both     CI from a clone    -            -       -      -            -            -                          (28 passed, 0 failed)
+drc-top-1    9f70d72  jd_top   sign-off drc only  -            -       -      -            0            862 rules, 3.9 GB a deck   signoff_runs.rst
+sof-top-11   e37c403  jd_top   sign-off, stopped  -            -       -      -            -            25 checks passed           (stopped for gr-trial-1)
+gr-trial-1   e37c403  jd_top   global route       +1.09 est.   -       -0.23  1,044        -            partitions blocked         signoff_runs.rst
+sof-stage-5  921f761  jd_stage sign-off, PASS     +0.349 s/o   0       +0.099 -            0            clean-2, 28 checks         signoff_runs.rst
+sof-top-12   921f761  jd_top   sign-off, PASS     +0.863 s/o   0       +0.137 -            0            clean-2, extra DRC rules   signoff_runs.rst
+gr-trial-2   921f761  jd_top   global route       +0.90 est.   -       -0.05  52 (try G)   -            partitions blocked, C to G signoff_runs.rst
+layout-13    40ef5d4  jd_top   final, ECO         +0.63 flow   0       +0.12  36           0            no top wire passes through signoff_runs.rst
+own-9        40ef5d4  both     own checks         +0.25 flat   0       +0.11  -            -            top 62.0% placed           signoff_runs.rst
+ci-9         40ef5d4  both     CI from a clone    -            -       -      -            -            -                          (28 passed, 0 failed)
+sof-top-13   40ef5d4  jd_top   sign-off, stopped  met, 69/69   0       met    -            -            lvs: partition run stale   signoff_runs.rst
+sof-stage-6  40ef5d4  jd_stage sign-off, PASS     +0.349 s/o   0       +0.099 -            0            layout-9 rebuilt unchanged signoff_runs.rst
+sof-top-14   40ef5d4  jd_top   sign-off, PASS     +0.885 s/o   0       +0.141 -            0            power 286 mW, IR 0.70%     signoff_runs.rst
+mutants-2    d150778  jd_top   mutants            -            -       -      -            -            -                          mutants_2.rst
+mutants-stg  3919152  jd_stage mutants            -            -       -      -            -            -                          mutants_stage.rst
+gr-trial-3   40ef5d4  jd_top   global route       -            -       -      50 to 4      -            foot of the channel        signoff_runs.rst
+review-1     dfcfaa9  jd_top   RTL bench, 12 runs -            -       -      -            -            departures' checkers pass  departure_review.rst
+layout-14    b374ae6  jd_top   final, ECO         +0.63 flow   0       +0.10  10           0            foot cleared               signoff_runs.rst
+ci-10        dac2cfd  both     CI from a clone    -            -       -      -            -            -                          (28 passed, 0 failed)
+views-1      f252d6a  jd_top   sign-off timing    -0.015 s/o   -       met    3            0            min_period, views reverted signoff_runs.rst
+clean-3      dac2cfd  both     make signoff, stop -            -       -      -            -            partition 26 checks passed (stopped: platform Liberty)
+timing-1     95b05ab  jd_top   sign-off timing    +0.579 s/o   0       +0.109 -            -            kit Liberty, 69 of 69      signoff_runs.rst
+ci-11        07c9c30  both     CI from a clone    -            -       -      -            -            -                          (28 passed, 0 failed)
+sof-stage-7  9cd34b8  jd_stage sign-off, PASS     +0.159 s/o   0       +0.083 -            0            clean-4, kit Liberty       signoff_runs.rst
+sof-top-15   9cd34b8  jd_top   sign-off, PASS     +0.579 s/o   0       +0.109 10           0            clean-4, power 289 mW      signoff_runs.rst
+own-10       9cd34b8  both     own checks         +0.158 flat  0       +0.083 -            -            clean-4, sign-off wires    flat_timing.rst
+rel-stage-1  822075e  jd_stage release, PASS      +0.159 s/o   0       +0.083 -            0            30 checks, record 16 of 16 release.rst
+rel-top-1    822075e  jd_top   release, PASS      +0.579 s/o   0       +0.109 -            0            31 checks, record 16 of 16 release.rst
+rel-stage-2  0076ed7  jd_stage release, PASS      +0.159 s/o   0       +0.083 -            0            release 1.0, 30 checks     release.rst
+rel-top-2    0076ed7  jd_top   release, PASS      +0.579 s/o   0       +0.109 -            0            release 1.0, 31 checks     release.rst
+ci-12        0076ed7  both     CI from a clone    -            -       -      -            -            -                          (28 passed, 0 failed)
+margin-A     e34607c  jd_stage route, extracted   +0.13 s/w    -       -      -            0            tree skew limit 0.12 ns    margin_views.rst
+margin-B     e34607c  jd_stage route, extracted   +0.36 s/w    -       -      -            0            A, setup aim 0.5 ns        margin_views.rst
+margin-C     e34607c  jd_stage route, extracted   +0.37 s/w    -       -      -            0            setup aim 0.5 ns           margin_views.rst
+margin-D     e34607c  jd_stage route, extracted   +0.44 s/w    -       -      -            0            C, capture flops at pins   margin_views.rst
+margin-E     e34607c  jd_stage route, extracted   +0.42 s/w    -       -      -            0            D, tree skew limit 0.2 ns  margin_views.rst
+margin-F     e34607c  jd_stage route, extracted   +0.55 s/w    0       +0.09  -            0            D, setup aim 0.6 ns (kept) margin_views.rst
+extract-1    e34607c  jd_stage final extraction   -            -       -      -            -            router +4.1% C, open equal margin_views.rst
+views-2      e34607c  jd_stage views, bound       -            -       -      -            -            router's wires: 20-41 ps   margin_views.rst
+layout-15    69db162  jd_stage final, ECO         +0.55 flow   0       +0.09  -            0            die 1,756.80 x 1,031.94 um margin_views.rst
+layout-15    69db162  jd_top   final, ECO         +0.70 flow   0       +0.12  10           0            die 3,597.12 x 2,766.96 um margin_views.rst
+sof-stage-8  a81ee83  jd_stage sign-off, record   +0.486 s/o   0       +0.088 -            0            only record failed (1.0)   margin_views.rst
+ci-13        a81ee83  both     CI from a clone    -            -       -      -            -            -                          (28 passed, 0 failed)
+sof-stage-9  a81ee83  jd_stage sign-off, PASS     +0.486 s/o   0       +0.088 -            0            clean-5, 29 checks         release.rst
+sof-top-16   a81ee83  jd_top   sign-off, stopped  +0.619 s/o   0       +0.119 10           -            clean-5, routing check     release.rst
+own-11       a81ee83  both     own checks, part   +0.545 flat  0       +0.088 -            -            clean-5, views bounded     timing_model.rst
+ci-14        69db162  both     CI from a clone    -            -       -      -            -            -                          (28 passed, 0 failed)
+sof-stage-10 69db162  jd_stage sign-off, PASS     +0.486 s/o   0       +0.088 -            0            29 checks, goals met       release.rst
+sof-top-17   69db162  jd_top   sign-off, FAIL     +0.869 s/o   0       +0.122 10           0            27 passed, run faults      release.rst
+own-12       69db162  both     own checks         +0.545 flat  0       +0.088 -            -            views bounded              timing_model.rst
+rel-stage-3  69db162  jd_stage release, PASS      +0.486 s/o   0       +0.088 -            0            30 checks, record 16 of 16 release.rst
+============ ======== ======== ================== ============ ======= ====== ============ ============ ========================== =======================
 
 RTL freeze: the RTL is frozen at commit e2c4b37, the last commit that
 changed ``rtl/``. None of the runs from stage-eco-1 on called for an RTL
@@ -98,7 +118,10 @@ the bench. CI checks coverage from here on.
 
 From stage-eco-1 on, setup is at the slow corner and hold at the fast one.
 "s/o" marks a figure of the sign-off command; "flat" one of the project's flat
-timing. The layouts from layout-2 on were made with eight threads, the top of
+timing; "s/w" one timed on the open extractor's wires at sign-off's slow
+factor, func mode only. The margin runs were made from layout-9's placement
+with the scripts of e34607c changed as their record says, before the changes
+were committed. The layouts from layout-2 on were made with eight threads, the top of
 layout-6 with six. GR overflow is in tracks over the adjusted capacity.
 Layout-5's GDS had u_stage3 and u_stage4 out of place (see closure.rst), so
 its layout was rebuilt as layout-6 and its sign-off run stopped.

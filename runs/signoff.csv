@@ -1,18 +1,18 @@
 name,figure,value
 jd_stage,bench_field_interval_cycles,5888
-jd_stage,cell_area_um2,860427
+jd_stage,cell_area_um2,859253
 jd_stage,core_area_um2,1.75272e+06
 jd_stage,die_area_um2,1.81291e+06
 jd_stage,excepted_endpoints,820
 jd_stage,exceptions,12
-jd_stage,hold_slack_ns,0.08344
+jd_stage,hold_slack_ns,0.087928
 jd_stage,max_delays_ns,8
 jd_stage,period_ns,8
-jd_stage,power_mw,61.3268
-jd_stage,setup_slack_ns,0.158755
+jd_stage,power_mw,61.4475
+jd_stage,setup_slack_ns,0.486491
 jd_stage,synth_cells,36542
 jd_stage,timed_endpoints,49528
-jd_stage,wire_length_um,2.54592e+06
+jd_stage,wire_length_um,2.53444e+06
 jd_top,bench_field_interval_cycles,5888
 jd_top,cell_area_um2,1.01381e+06
 jd_top,core_area_um2,9.81618e+06

@@ -1,165 +1,117 @@
 Partition timing views against flat timing
 ==========================================
 
-``make timing-model-check`` (``scripts/timing_model_check.tcl``) compares
-the partition's Liberty views, one corner a session, with flat timing of the
-partition's boundary at the top, in func4 and func2, for all four instances.
-The flat design is that of ``make flat-timing``: the partition as its
-netlist, with the sign-off command's extraction of both levels at the corner.
-For an input pin, the view's setup or hold constraint, looked up at the flat
-design's slews, stands against the flat figure from the pin to its first
-register inside, that register's check, less the clock path from the
-partition's clock pin. For an output pin, the view's clock-to-output, looked
-up at the top's load, stands against the flat delay from the clock pin to the
-pin's driver. Each figure is taken with the derates of the constraints (5%
-early and late) and once more without them.
+The partition's Liberty views must bound flat timing. At every corner, each
+max arc of a view (clock-to-output, input setup) must be at least as slow as
+flat timing of that arc, and each min arc (early clock-to-output, input hold)
+at least as fast, within 10 ps, with the derates applied as sign-off applies
+them to each side.
 
-The figures below are from clean-4 (commit 9cd34b8), where the check ran in
-``make signoff`` after both sign-off runs and passed at every corner::
+``make timing-model-check`` (``scripts/timing_model_check.tcl``) checks that
+bound one corner a session, in func4 and func2, for all four instances. It
+reads the sign-off command's extraction of both levels at the corner and
+times the top three times in one session: once with all four partitions as
+their views, as sign-off times the top, and twice with two of them as their
+netlists and the SPEF of each read for its instance (u_stage1 and u_stage3,
+then u_stage2 and u_stage4). The links between the stages join a partition's
+pins directly, so the far end of each link is always a view pin. For an
+output it compares the latest and earliest arrival at the top's loads of the
+pin's net, for an input the setup and hold required times at the top's
+driver. The launching and capturing clocks in the top are the same in every
+timing, so a difference is the partition's side. The timer applies the
+constraints' derates (5% early and late) as sign-off does: to the view's
+clock-to-output, and not to its check arcs, which already hold the inner
+paths' derate. Pessimism is view minus flat, signed so that a positive
+figure is safe. An arc beyond the bound fails the check, with a line naming
+mode, instance, pin, kind, view and flat figure and the excess.
 
-    timing model check slow: 5828 arcs compared, 70 view-only, 8 flat-only: PASS
-    timing model check typ: 5828 arcs compared, 70 view-only, 8 flat-only: PASS
-    timing model check fast: 5828 arcs compared, 70 view-only, 8 flat-only: PASS
+The check also fails on an input it cannot read, a SPEF of the wrong design,
+a view of the wrong corner, an arc that only one side has without a reason by
+design, a timing with no figures, and an arc kind with nothing compared.
+``make timing-model-check-bad`` shows three of these:
 
-The check fails on an input it cannot read, a SPEF of the wrong design, a
-view of the wrong corner, and an arc that only one side has without a reason
-by design. ``make timing-model-check-bad`` shows two of these: a copy of the
-slow view with the setup arc of up_data[5] taken out
-(``tests/cases/spoil_timing_view.py``) is refused with
-``func4 u_stage1 up_data[5] clk input setup: UNEXPLAINED`` on all four
-instances, and the fast view given as the slow one with
-``wrong view: ... is library 'jd_stage_fast', not jd_stage_slow``.
+- a copy of the slow view with the setup arc of up_data[5] taken out
+  (``tests/cases/spoil_timing_view.py``) is refused with
+  ``func4 u_stage1 up_data[5] clk input setup: UNEXPLAINED``;
+- the fast view given as the slow one is refused with
+  ``wrong view: ... is library 'jd_stage_fast', not jd_stage_slow``;
+- a copy of the typ view with every clock-to-output table 30 ps faster
+  (``spoil_timing_view.py --faster 0.030``) is refused for the bound, with
+  all 584 clock-to-output max arcs of func4 beyond it (on clean-4's build).
 
-How close the model is
-----------------------
+Views of release 1.0
+--------------------
 
-Differences are flat minus Liberty, in ns, over both modes and the four
-instances, one arc per transition. The last column is the mean without the
-derates.
+Release 1.0's views were written from the flow's nominal wires. On clean-4's
+build the bound fails at every corner (arcs beyond it, worst excess):
 
-====== =================== ===== ======= ======= ======= ==========
-corner arc                 arcs  min     mean    max     no derate
-====== =================== ===== ======= ======= ======= ==========
-slow   input setup         1322  -0.147  -0.024  +0.072  -0.136
-slow   input hold          1306  -0.049  +0.027  +0.041  -0.083
-slow   clock-to-output max 1600  +0.059  +0.184  +0.264  +0.064
-slow   clock-to-output min 1600  -0.114  -0.054  -0.019  +0.064
-typ    input setup         1322  -0.114  +0.003  +0.007  -0.067
-typ    input hold          1306  -0.009  -0.006  +0.002  -0.074
-typ    clock-to-output max 1600  +0.019  +0.067  +0.088  -0.007
-typ    clock-to-output min 1600  -0.127  -0.079  -0.034  -0.007
-fast   input setup         1322  -0.095  +0.014  +0.023  -0.032
-fast   input hold          1306  -0.026  -0.020  +0.010  -0.065
-fast   clock-to-output max 1600  -0.003  +0.012  +0.023  -0.036
-fast   clock-to-output min 1600  -0.131  -0.083  -0.032  -0.036
-====== =================== ===== ======= ======= ======= ==========
+====== ===== =============== ===========================================
+corner arcs  beyond          worst
+====== ===== =============== ===========================================
+slow   4852  2,395           0.115 ns, clock-to-output max of u_stage2 dn_data[58]
+typ    4852  46              0.015 ns, clock-to-output min of scan_out
+fast   4852  2,286           0.054 ns, clock-to-output min of u_stage3 scan_out[0]
+====== ===== =============== ===========================================
 
-The compared arcs cover every partition pin that has an arc on both sides:
-the ``up_`` and ``dn_`` links, the taps, the ring, scan_in and scan_out, and the
-setup arcs of rst_n and ring_rst_n. The input constraints agree within
-0.05 ns on all but a few ring_in_data arcs. Clock-to-output is off by a
-steady amount, largest at slow, where the flat figure is up to 0.264 ns later
-than the view with the derates and 0.120 ns later without them.
+Views written for the same layout from the router's own extraction read 4.1%
+more capacitance than sign-off's and failed the bound on early
+clock-to-output by up to 32 ps at slow. From its older engine, which reads
+1.4% more, they failed on clock-to-output max by up to 20 ps, and with a
+shorter coupling reach (0.7% more) by up to 41 ps (``runs/margin_views.rst``).
+The views of release 1.1 are written from the open extractor's SPEF, which
+is sign-off's own method, read with the corner's capacitance factor.
 
-The largest differences at slow, each the same on both modes:
+Release 1.1
+-----------
 
-================ =============================== ======= ======= =======
-arc              pin and instance                view    flat    diff
-================ =============================== ======= ======= =======
-input setup      ring_in_data[2] fall, u_stage4  1.363   1.216   -0.147
-input hold       ring_in_data[1] rise, u_stage4  -0.550  -0.599  -0.049
-clock-to-out max dn_data[58] rise, u_stage1      2.763   3.027   +0.264
-clock-to-out min scan_out[2] rise, u_stage2      2.590   2.476   -0.114
-================ =============================== ======= ======= =======
+The views of release 1.1, on the sign-off extraction of sof-stage-10 and
+sof-top-17 (files of commit 69db162, run own-12), pass at every corner with
+no arc beyond the bound. Pessimism in ns, view minus flat, positive safe:
 
-Causes
-------
+====== =================== ===== ======= ======= =======
+corner arc                 arcs  min     mean    max
+====== =================== ===== ======= ======= =======
+slow   input setup         1322  -0.0021 +0.0011 +0.1865
+slow   input hold          1306  +0.0010 +0.0014 +0.0027
+slow   clock-to-output max 1112  +0.0014 +0.0024 +0.0065
+slow   clock-to-output min 1112  -0.0042 -0.0007 +0.0013
+typ    input setup         1322  -0.0020 +0.0002 +0.1090
+typ    input hold          1306  +0.0011 +0.0014 +0.0025
+typ    clock-to-output max 1112  +0.0014 +0.0020 +0.0060
+typ    clock-to-output min 1112  -0.0039 -0.0008 +0.0002
+fast   input setup         1322  -0.0019 -0.0001 +0.0727
+fast   input hold          1306  +0.0011 +0.0014 +0.0024
+fast   clock-to-output max 1112  +0.0013 +0.0018 +0.0042
+fast   clock-to-output min 1112  -0.0029 -0.0008 +0.0001
+====== =================== ===== ======= ======= =======
 
-1. **OCV derate (set_timing_derate -early 0.95 -late 1.05).** The view's clock-to-output
-   times carry no derate. Without the derate, flat clock-to-output sits at the same offset for
-   max and min (slow +0.064/+0.064, typ -0.007/-0.007, fast -0.036/-0.036 mean). With
-   the derate, max grows and min shrinks by about 5 % of the 2.3-3.7 ns figure, which makes
-   the +0.18 ns mean at the slow max and the -0.05 to -0.08 ns min at every corner.
-   Sign-off with the views derates the view's arc as a cell delay; whether that matches the
-   derate that flat timing puts on the inside cells and wires, this check does not show. The view's setup and
-   hold constraints, by contrast, match the *derated* flat figures (see 2). The underated flat
-   figures sit 0.07-0.14 ns lower, about 5 % of the inside data and clock paths together, so the
-   views' input constraints already hold the derate.
-2. **Nominal versus corner extraction.** The views come from the flow's own nominal
-   extraction (``build/jd_stage/views/jd_stage_<corner>.spef``, ``*C_UNIT 1 PF``). Sign-off
-   extracts again with the same rules and via resistances, which gives about 4% less
-   capacitance over the partition's nets, and scales it by 1.12 at slow and 0.88 at fast.
-   To measure this, the slow check was run once more on the extraction that the view was
-   made from (``STAGE_SPEF=build/jd_stage/views/jd_stage_slow.spef
-   TOP_SPEF=build/jd_top/final/jd_top.spef``), on layout-13's build, whose partition and
-   views are those of layout-14. Slow means, with nominal extraction against with sign-off's:
+::
 
-   ===================  ================  =================  ==================  ==================
-   arc type             nominal, derated  sign-off, derated  nominal, underated  nominal, abs<=0.05
-   ===================  ================  =================  ==================  ==================
-   input setup          -0.0002           -0.024             -0.110              1302 of 1322
-   input hold           -0.003            +0.027             -0.110              1306 of 1306
-   clock-to-output max  +0.119            +0.184             +0.003              (underated) 1600
-   clock-to-output min  -0.111            -0.054             +0.003              (underated) 1600
-   ===================  ================  =================  ==================  ==================
+    timing model check slow: 4852 arcs compared, 0 beyond the bound, 0 view-only, 8 flat-only, 287 pins not timed: PASS
+    timing model check typ: 4852 arcs compared, 0 beyond the bound, 0 view-only, 8 flat-only, 287 pins not timed: PASS
+    timing model check fast: 4852 arcs compared, 0 beyond the bound, 0 view-only, 8 flat-only, 287 pins not timed: PASS
 
-   On its own extraction the view reproduces flat timing: hold within 0.005 ns, setup within
-   0.005 ns except the ring_in_data arcs below, and underated clock-to-output within 0.026 ns.
-   The 12 % higher capacitance of slow sign-off adds about +0.065 ns to clock-to-output
-   (the partition's clock tree and output drivers are slower), -0.024 ns to setup and
-   +0.030 ns to hold (the clock inside is delayed more than the short data path). Typ (scale 1,
-   on sign-off's own extraction) and fast (0.88) show the same thing smaller or reversed:
-   -0.007 and -0.036 ns on underated clock-to-output.
-3. **Slew and load at the pins.** The lookups use the flat slews and loads. At slow these are
-   data 0.06-0.54 ns, the partition's clock pin 0.04-0.07 ns, and the top's load 0 to 0.13 pF. The
-   load is 0 on outputs that the top leaves open: tap_* of u_stage1 and u_stage3, and dn_* of
-   u_stage4. The views' tables reach 1.0 ns and 0.3 pF. On the nominal extraction the
-   remaining difference is at most 0.026 ns, so slew, load and the partition's pin wire together
-   account for no more than that. The ``wire`` column runs from the top's driver to the first
-   leaf pin inside. It is up to 0.073 ns on the long top links (up_data of u_stage1/u_stage3,
-   ring_in_data, the resets), but most of that is the top's wire, which sign-off with the views
-   times separately.
-4. **ring_in_data fall setup, not explained.** The largest setup differences
-   (-0.13 to -0.19 ns, the same with nominal extraction) are the *fall* setup
-   arcs of ring_in_data[0] on u_stage1 and u_stage3 and ring_in_data[2] on u_stage4. In
-   those views the fall_constraint table is within 0.01 ns of the rise_constraint table (slow
-   ``ring_in_data[2]``: 1.331 against 1.319 at the first entry). In the flat design, the
-   falling data reaches its worst register (``u_ring.ring_out_data[5]``) 0.23 ns sooner than
-   the rising data. The view is pessimistic there. A possible cause is that the view was written
-   with scan_en free (``scan_controls_free``, only scan_mode held at 0), while the top holds
-   scan_en at 0. This was not checked.
+The views cost the top almost nothing: the mean pessimism of every arc kind
+is under 3 ps. The largest safe figures are on input setup of the falling
+ring_in_data bits (up to 0.187 ns at slow), where the view's fall table
+follows the rise table, which was not looked into further. The worst
+shortfalls, 4.2 ps on early clock-to-output and 2.1 ps on input setup, lie
+inside the 10 ps of the bound. The same check on clean-5's build (commit
+a81ee83, whose partition is the same) gave the same verdicts.
 
-Arcs on one side only
----------------------
+``make timing-model-check-bad`` on this build refuses all three spoiled
+inputs. The typ view made 30 ps faster puts all 584 clock-to-output max arcs
+of func4 beyond the bound, by 25.5 to 30.1 ps::
 
-These are the same at all three corners. Each is printed by the check and none fails it.
+    clock-to-output max: 584 arcs, pessimism min -0.0301 mean -0.0295 max -0.0255, 584 beyond the bound
 
-Arcs the model has and flat timing does not time (70 per corner). All of them are pins held
-constant at the top, detected from the flat design's logic values:
-
-* ``stage_id[0..2]`` setup to clk and ring_clk, on all four instances in both modes: tied by tie cells;
-* ``scan_en`` setup to clk and ring_clk, on all four instances in both modes: case analysis 0 at the top;
-* ``dn_ready`` setup and hold, u_stage4 in func4 and u_stage3/u_stage4 in func2: held at 1
-  (the end of the chain, and the func2 clamp).
-
-The ``scan_in`` arcs are compared and not left out, because flat timing keeps the scan flops' SCD checks under scan_en = 0.
-
-Arcs that flat timing has and the model leaves out (8 per corner):
-
-* ``rst_n`` hold to clk and ``ring_rst_n`` hold to ring_clk, on u_stage3 and u_stage4 in func4 and
-  func2. These are removal paths from the top's reset logic of the switched stages
-  into ``jd_reset_sync``. The view has no hold arc by design (the partition's
-  ``set_false_path -hold -from [get_ports {rst_n ring_rst_n}]``). ``jd_top.sdc`` intends the same
-  with ``set_false_path -hold -to`` the stage reset pins, which a flat path can't end at (STA-3440).
-
-The setup arcs of rst_n and ring_rst_n are compared: within 0.003 ns (ring_rst_n) and
--0.032 ns (rst_n) at slow.
-
-A weakness that the check shows: the slow view's clock-to-output is about
-0.065 ns short of the partition's outputs on sign-off's slow wires, so the
-top's sign-off, which times the partitions by their views, is that much
-optimistic on paths that leave a partition. Flat timing times those paths on
-sign-off's wires and passes (runs/flat_timing.rst). Views written from the
-flow's extraction scaled for the corner were tried and reverted, since their
-minimum period failed the top's sign-off on pessimism (runs/signoff_runs.rst,
-layout-14).
+Pins not timed at the top are listed by the check and not failed (287 over
+both modes): the outputs that the top leaves open (tap_* of u_stage1 and
+u_stage3, dn_* of u_stage4), the pins that ties or case analysis hold
+(stage_id, scan_en, scan_mode, dn_ready), u_stage4's scan_out, and in func2
+the clamped outputs of u_stage4 and up_ready of u_stage3. The 8 arcs on the
+flat side alone are the hold arcs of rst_n and ring_rst_n into u_stage3 and
+u_stage4, which the partition's constraints exempt by design. The reset pins
+are compared as ordinary recovery checks, without the set_max_delay that
+bounds them in sign-off, because a flat path cannot end at a hierarchical
+pin.

@@ -1,67 +1,95 @@
 Worst paths at sign-off
 =======================
 
-The worst setup and hold path of each level, mode and corner in clean-4
-(commit 9cd34b8, runs sof-stage-7 and sof-top-15), from the sign-off
+The worst setup and hold path of each level, mode and corner on the files of
+commit 69db162 (runs sof-stage-10 and sof-top-17), from the sign-off
 command's ``timing/MODE/CORNER/setup.rpt`` and ``hold.rpt``. func2 gives the
-same paths and figures as func4 at both levels, since a partition has one
-functional constraint set and the top's func2 differs only in the bypass
-select, which no worst path crosses. In shift the worst max check is a reset
-recovery bounded by set_max_delay. Times are in ns: launch is the clock's
-arrival at the start register, data the path from there to the end pin.
+same paths and figures as func4 at both levels. In shift the worst max check
+is a reset path bounded by set_max_delay. Times are in ns: launch is the
+clock's arrival at the start register (for a port, at the register that its
+budget counts from), data the arrival at the end pin.
 
 jd_stage
 --------
 
-====== ====== ===== ======= ========================================= ================================================ ============= =============================================================
-mode   corner check slack   from                                      to                                               launch / data largest stages
-====== ====== ===== ======= ========================================= ================================================ ============= =============================================================
-func4  slow   setup +0.159  u_control.step_code[16]                   g_lane[3].u_lane.g_sum[0].sum_imag[20]           2.076 / 6.944 _38731_ inv_1 0.613, step_code[16] clk-to-q 0.425, fanout30743 buf_2 0.281, 32 stages
-func4  slow   hold  +0.210  g_response[1].u_port.write_data[1]        u_resp1.u_macro A_DIN[1]                         1.783 / 0.402 clk-to-q 0.400, SRAM hold 0.916
-func4  fast   setup +1.253  dn_ready (port)                           u_output.dn_data[46]                             6.577 / 0.471 _31564_ or2_2 0.114, _57069_ a21o_1 0.073, 11 stages
-func4  fast   hold  +0.084  g_bank[0].u_port.write_data[32]           u_bank0.u_macro A_DIN[32]                        0.695 / 0.368 clk-to-q 0.222, load_slew29867 buf_1 0.091, SRAM hold 0.393
-shift  slow   setup +2.019  rst_n (port), recovery                    u_decision.next_window[0] RESET_B                0.008 / 5.701 19 stages of reset buffers, 0.43 to 0.45 each at the end
-shift  slow   hold  +0.210  g_response[1].u_port.write_data[1]        u_resp1.u_macro A_DIN[1]                         1.783 / 0.402 as in func4
-shift  fast   setup +5.659  rst_n (port), recovery                    u_control.pass_index[0] RESET_B                  0.004 / 2.240 19 stages of reset buffers
-shift  fast   hold  +0.083  g_bank[0].u_port.write_data[32]           u_bank0.u_macro A_DIN[32]                        0.695 / 0.368 as in func4
-====== ====== ===== ======= ========================================= ================================================ ============= =============================================================
+====== ====== ===== ======= ========================================= ================================== ============= ================================================
+mode   corner check slack   from                                      to                                 launch / data largest stages
+====== ====== ===== ======= ========================================= ================================== ============= ================================================
+func4  slow   setup +0.486  dn_ready (port, 5.75 ns outside)          u_output.dn_data[62]               2.048 / 8.631 a21o_1 0.182, and2_1 0.152, 7 stages
+func4  slow   hold  +0.160  g_response[0].u_port.write_data[31]       u_resp0.u_macro A_DIN[31]          1.868 / 2.209 clk-to-q 0.341
+func4  fast   setup +1.347  dn_ready (port)                           u_output.dn_data[62]               0.868 / 6.973 a21o_1 0.074, and2_1 0.068
+func4  fast   hold  +0.088  g_response[0].u_port.write_data[31]       u_resp0.u_macro A_DIN[31]          0.796 / 0.937 clk-to-q 0.140
+shift  slow   setup +2.272  rst_n (port), bounded by set_max_delay    u_output.chips_done[3] RESET_B     - / 5.475     the reset tree
+shift  slow   hold  +0.160  as in func4
+shift  fast   setup +5.743  rst_n (port), bounded by set_max_delay    u_output.chips_done[2] RESET_B     - / 2.164     the reset tree
+shift  fast   hold  +0.088  as in func4
+====== ====== ===== ======= ========================================= ================================== ============= ================================================
 
 jd_top
 ------
 
-====== ====== ===== ======= ========================================= ================================================ ============= =============================================================
-mode   corner check slack   from                                      to                                               launch / data largest stages
-====== ====== ===== ======= ========================================= ================================================ ============= =============================================================
-func4  slow   setup +0.579  u_builder.token[6][1]                     u_builder.energy[20]                             3.497 / 6.802 _47849_ nor2b_1 0.819, _47850_ inv_1 0.538, token clk-to-q 0.389, 34 stages
-func4  slow   hold  +0.286  u_matched_filter.u_even.entry[10][22]     u_resp1.read_data[0] SCD                         3.092 / 0.327 clk-to-q 0.326, scan input direct
-func4  fast   setup +3.035  sym_ready (port)                          u_output.u_fifo.head_data[0]                     4.671 / 1.241 input38153 dlygate4sd3_1 0.268, _62744_ nand2_2 0.138, 15 stages
-func4  fast   hold  +0.109  u_matched_filter.accumulator[12][101]     u_output1.read_data[8] SCD                       1.294 / 0.178 clk-to-q 0.135, hold47923 buf_1 0.043
-shift  slow   setup +1.453  rst_n (port), recovery                    u_sample_in.framing_error RESET_B                0.031 / 6.298 43 stages of the reset tree
-shift  slow   hold  +0.286  u_matched_filter.u_even.entry[10][22]     u_resp1.read_data[0] SCD                         3.092 / 0.327 as in func4
-shift  fast   setup +5.301  rst_n (port), recovery                    u_sample_in.framing_error RESET_B                0.014 / 2.603 43 stages of the reset tree
-shift  fast   hold  +0.109  u_matched_filter.accumulator[12][101]     u_output1.read_data[8] SCD                       1.294 / 0.178 as in func4
-====== ====== ===== ======= ========================================= ================================================ ============= =============================================================
+====== ====== ===== ======= ========================================= ================================== ============= ================================================
+mode   corner check slack   from                                      to                                 launch / data largest stages
+====== ====== ===== ======= ========================================= ================================== ============= ================================================
+func4  slow   setup +0.869  sym_ready (port)                          u_output.u_fifo.head_data[29]      3.673 / 9.831 dlygate4sd3_1 0.688, inv_1 0.230, 16 stages
+func4  slow   hold  +0.349  u_matched_filter.accumulator[14][102]     u_output1.read_data[12] SCD        3.259 / 3.740 clk-to-q 0.362, hold buf_1 0.119
+func4  fast   setup +3.045  sym_ready (port)                          u_output.u_fifo.head_data[29]      1.549 / 5.948 dlygate4sd3_1 0.290, nand2_2 0.090
+func4  fast   hold  +0.122  pwr_off_req (port)                        u_power_seq.request_q              1.359 / 1.603 buf_2 0.126, input buf_1 0.100
+shift  slow   setup +2.276  rst_n (port), bounded by set_max_delay    u_builder.line[14][23] RESET_B     - / 5.420     the reset tree
+shift  slow   hold  +0.349  as in func4
+shift  fast   setup +5.723  rst_n (port), bounded by set_max_delay    u_builder.line[14][23] RESET_B     - / 2.169     the reset tree
+shift  fast   hold  +0.122  as in func4
+====== ====== ===== ======= ========================================= ================================== ============= ================================================
 
-What limits the speed
----------------------
+Against release 1.0
+-------------------
 
-Both slow setup limits are long arithmetic paths with one weak gate on a
-large net. In the partition, the step code's decode (``_38731_``, an
-``sg13g2_inv_1`` driving 108 fF with a 0.68 ns output slew) feeds the
-lanes' sum registers through 32 stages, and the capture register's clock
-arrives 0.41 ns before the launch register's. In the top, a ``nor2b_1`` and
-an ``inv_1`` in the response builder's energy sum take 1.36 ns of its
-6.80 ns. Neither level has a path that the plan's 125 MHz leaves short: the
-partition has 0.159 ns and the top 0.579 ns at slow with the 0.25 ns setup
-uncertainty, and the partition's own minimum period in its slow view is
-7.749 ns. Hold is closest at the SRAM data inputs, whose hold time at the fast
-corner (0.39 ns) the flow covers with hold buffers and 0.1 ns of margin.
+============== ========= ===================== ===========================
+level          check     release 1.0 (clean-4) release 1.1 (sof-stage-10,
+                                               sof-top-17)
+============== ========= ===================== ===========================
+jd_stage       setup     +0.159                +0.486
+jd_stage       hold      +0.083                +0.088
+jd_top         setup     +0.579                +0.869
+jd_top         hold      +0.109                +0.122
+flat           setup     +0.158                +0.545
+flat           hold      +0.083                +0.088
+============== ========= ===================== ===========================
 
-The next steps would be, in this order: size the step-code decode for its
-fanout, or give each lane pair its own copy of the step_code register, which
-would take the 0.61 ns gate and much of the 0.41 ns skew off the partition's
-path; balance the clock of the lanes' sum registers against the
-controller's; and pipeline the builder's energy sum, if its schedule leaves a
-cycle for it, which was not checked. Each is an RTL or placement change that
-would need the review and sign-off of a change after RTL freeze; none was
-tried.
+Flat timing (own-12, on sign-off's extraction of both levels) finds the
+partition's worst path inside the top at +0.545 ns at slow, where the
+partition's own run, with its port budgets, reads +0.486 ns. The clean run
+clean-5, with the top's aim at 0.6 ns, gave the top +0.619 ns and +0.119 ns.
+
+The partition's worst path of release 1.0, ``u_control.step_code[16]``
+through its decode (an ``sg13g2_inv_1`` driving 108 fF, 0.613 ns) to
+``g_lane[3].u_lane.g_sum[0].sum_imag[20]``, was left by the repairs, which
+aimed at 0 ns before routing and 0.2 ns on the router's nominal wires. With
+every setup repair aimed at 0.6 ns that decode is sized, and the same class of
+paths, from the step code into the lanes' sum registers, has +0.64 ns on
+sign-off's slow wires. The capture clock still arrives 0.34 ns before the
+launch clock there, since the tree builder keeps its skew on purpose. Two
+trees with a skew limit were tried and lost slack (``runs/margin_views.rst``),
+so no register was copied per lane pair and the RTL is unchanged.
+
+The partition's worst path is now the input port dn_ready, whose budget
+counts from the registers' mean clock arrival (2.05 ns at slow), into the
+registers of ``u_output.dn_data``, which are clocked 0.34 ns earlier. The
+worst SRAM output load is 9.6 fF (u_resp0 A_DOUT[9]), against 55.7 fF in
+release 1.0, and no SRAM read is among the partition's worst paths.
+
+The top's worst path of release 1.0, ``u_builder.token[6][1]`` to
+``u_builder.energy[20]``, where a ``nor2b_1`` and an ``inv_1`` took 1.36 ns,
+is sized by the raised aim (``nor2b_2`` 0.54 ns and ``inv_1`` 0.42 ns) and
+had +0.98 ns by the flow's timing on sign-off's wires in a build with the
+top's aim at 0.6 ns, and is not among the top's worst paths at sign-off with
+the aim at 0.5 ns. The builder's schedule
+has a cycle for it: in the write pass a token is issued only every other
+cycle (``pace``), so ``energy`` is loaded at most every second cycle, and the
+sum of the four squares could be registered one stage ahead. Sizing was
+enough, so the builder is unchanged. The top's worst path is now the input
+port sym_ready, whose path holds a delay cell that hold repair put on the
+port, into the output FIFO.
+
+Hold is closest at the partition's SRAM data inputs (hold time 0.39 ns at
+fast), which the flow covers with hold buffers and 0.1 ns of margin.

@@ -10,98 +10,167 @@ the chip's power controller cuts when a slot carries eight codes or fewer.
 
 ![jd_top routed](runs/jd_top.png)
 
-Both levels are signed off from one clean run. `make -k signoff` from a
-fresh clone of commit 9cd34b8, into an empty build folder (run clean-4),
-rebuilt both levels and gave SIGNOFF PASS at both, in all three modes and
-with the specification's limits and outline goals: the partition `jd_stage`
-(run sof-stage-7, 29 checks) and the top `jd_top` on layout-14 (run
-sof-top-15, 30 checks, DRC with the kit's main and extra rules). Every one of
-the project's own checks passed in the same run (own-10). At the top, setup
-slack is +0.579 ns at the slow corner and hold +0.109 ns at the fast one, the
-static IR drop is 0.71% on VSS, 0.39% on VDD and 0.32% on VDD_SW against the
-top's 1.0%, and the block draws 289 mW in the workload. Sign-off reads the
-kit's cell Liberty, the same files as synthesis and the layout flow; until
-commit 95b05ab it read an older copy, under which both levels showed more
-slack (`runs/signoff_runs.rst`). Release 1.0 has a section of its own below.
+## Release 1.1
 
-One target is missed: the top's global route is not free of overflow. It
-ends with 10 tracks over the router's reduced capacity on 10 gcell edges,
-each with free tracks, at TopMetal1 strap columns in the band and at the
-partitions' side pins in the central channel (52 tracks on layout-13). The
-detailed router and the ECO stage leave no violation. Three attempts and the
-cause of what remains are in the layout-14 record of
-`runs/signoff_runs.rst`.
+Release 1.1 gives the partition the setup margin that the specification now
+asks for, 0.40 ns beyond the uncertainty at every mode and corner, and makes
+its timing views bound flat timing. It is the commit that adds this section,
+and it builds from the same files as commit 69db162, the commit of its
+sign-off runs. Release 1.0 stays buildable from commit 0076ed7.
 
-Layout-14 keeps layout-13's top, with no top wire through a partition, and
-clears the central channel's foot: the tap bypass region no longer covers
-stage 1's link pins, and the band's Metal2 reserve ends at the SRAM row under
-the partitions. CI (`bash .ci/run`) closed with "28 passed, 0 failed, 0
-failed as listed in signoff/pending" from a fresh clone of commit 0076ed7,
-with its default eight threads and an empty HOME (run ci-12).
+What changed from release 1.0, and why:
+
+- Every setup repair of the flow aims at 0.6 ns in the partition and 0.5 ns
+  at the top. The repairs aimed at 0 ns before routing and 0.2 ns after it,
+  so paths that met that aim kept weak gates on large nets (an
+  `sg13g2_inv_1` driving 108 fF took 0.61 ns of the partition's worst path).
+  At the top 0.6 ns left 21 tracks of global-route overflow in the band.
+- The partition's SRAM capture flops are set under their pins, as the top's
+  were. They had drifted toward their loads (55.7 fF on an SRAM output, now
+  9.6 fF), and a 512x64 read became the worst path once the aim was raised.
+- Routed wires are extracted from the routed DEF by OpenROAD's extractor
+  with the kit's rules and read with sign-off's capacitance factor at each
+  corner (1.12 at slow, 0.88 at fast). The router's own extraction read 4.1%
+  more capacitance than sign-off's. The partition's views are written from
+  these wires, so they bound flat timing, which `make timing-model-check`
+  now checks arc by arc within 10 ps and which a view 30 ps too fast fails.
+- The partition's abstract keeps its shapes within 10 um of its edges as
+  drawn, because merged obstructions beside a pin left the top's router two
+  Metal4 faults, and closes its busy layers further in. The ECO stage routes
+  the nets of a marker that the router leaves ahead of the rest.
+- The clock tree keeps no skew limit (two limited trees lost slack), and the
+  RTL is unchanged: the step-code paths into the lanes have +0.64 ns without
+  a copy of the register.
+
+| figure | release 1.0 (clean-4) | release 1.1 (sof-stage-10, sof-top-17, own-12) |
+|---|---|---|
+| partition setup slack, slow | +0.159 ns | +0.486 ns |
+| partition hold slack, fast | +0.083 ns | +0.088 ns |
+| top setup slack, slow | +0.579 ns | +0.869 ns |
+| top hold slack, fast | +0.109 ns | +0.122 ns |
+| flat setup slack, slow, every mode | +0.158 ns | +0.545 ns |
+| views against flat timing, slow | clock-to-output up to 0.115 ns fast | no arc beyond the 10 ps bound, the closest 4.2 ps short |
+
+Signed off: the partition, by sof-stage-10 (SIGNOFF PASS, 29 checks, every
+goal met) and by the release run rel-stage-3 (`signoff run --release`,
+SIGNOFF PASS, 30 checks, record 16 of 16), on the files of commit 69db162 in
+the project's checkout, with every own check passing there (own-12), the
+bounded timing-view check included. CI from a fresh clone of 69db162 closed
+with "28 passed, 0 failed, 0 failed as listed in signoff/pending" (ci-14).
+
+The top is not signed off in this release. Its run sof-top-17 passed 27
+checks, every timing, electrical, clock, routing, equivalence, gate-level,
+coverage and mutant check and both goals among them, and failed three for
+faults of the run rather than of the layout: it was started while the
+partition's run was still writing, so it found no passing run of the
+partition's GDS (levels, and lvs inside the partition), and one deck of the
+kit's extra DRC rules was killed with the machine's memory shared by four
+runs. For the same reason its power and IR drop left out the partitions.
+A run of those five checks alone on the same files (sof-top-18, `--only lvs,drc,levels,power,ir`), started once the partition's run had ended, had not ended when this was written, and a run limited so is no sign-off. The clean run from a fresh clone (clean-5,
+commit a81ee83) signed the partition off (sof-stage-9) and passed 28 of the
+top's checks, LVS, DRC with the extra rules, power and IR among them, before
+it was stopped in the routing check, which took half an hour a strip of the
+die on that commit's abstract, drawn in full. The commits after it draw the
+abstract along its edges only and lower the top's setup aim
+(`runs/release.rst`).
+
+Not signed off, or standing as a listed miss:
+
+- the top, as above: no passing run of the top on the files of 69db162, and
+  no release run of it;
+- no `make -k signoff` from a clean clone of the files of 69db162 has run to
+  its end; clean-5 ran from a clean clone of a81ee83 and stopped as above;
+- the top's global route ends with 10 tracks over the router's reduced
+  capacity on 10 edges, as in release 1.0 (design review DR8), with no
+  violation after detailed routing;
+- the partition's placed utilization is 65.8% against its 63% (inside the
+  floorplan check's allowance);
+- LANES = 2 is not offered, since the overlap of a field's last and first
+  passes is not built.
 
 ## Targets and results
 
 Run names refer to `runs/index.rst`, which gives each run's commit and record.
-Every figure below is from clean-4 at commit 9cd34b8 unless the row names
-another run. Slack is the sign-off command's, at the slow corner for setup and
+Every figure below is from the runs on the files of commit 69db162
+(sof-stage-10, sof-top-17 and own-12) unless the row names another run. Slack is the sign-off command's, at the slow corner for setup and
 the fast one for hold.
 
 | target | specification | measured | run | status |
 |---|---|---|---|---|
-| field interval, 16 codes, four stages | at most 8,680 cycles | 5,888 cycles | sof-top-15 (goal) | met |
-| outline | die at most 1,815,000 um2 (partition) and 9,960,000 um2 (top) | 1,812,912 and 9,953,087 um2 | sof-stage-7, sof-top-15 (goals) | met |
-| testbench on the RTL and netlists | every run passes | bench 14 of 14 items at each level, gate-level simulation 20 of 20 (partition) and 24 of 24 (top); the simulator's 12 runs with the RTL checkers | sof-stage-7, sof-top-15, own-10 | met |
-| mutants | 85% of 30, 70% of 20 in control | partition 26 of 30 (control 19 of 20), top 26 of 30 (control 18 of 20) | sof-stage-7, sof-top-15 | met |
-| coverage | 90% of lines and branches | partition 99.7% and 99.6%, top 99.1% and 99.1% | sof-stage-7, sof-top-15 | met |
-| clocks 8.0 / 50 / 40 ns, uncertainty 0.25 / 0.05 ns, port delays, slow and fast corners, every mode | slack not negative | partition +0.159 ns setup, +0.083 ns hold; top +0.579 ns setup, +0.109 ns hold, the partitions by their views | sof-stage-7, sof-top-15 | met |
-| flat timing across the hierarchy, on sign-off's extraction | slack not negative | +0.158 ns setup at slow, +0.083 ns hold at fast, every mode; within 2 ps of sign-off inside each level (runs/flat_timing.rst) | own-10 | met |
-| slew, load and fanout limits | Liberty's and the SDC's | 28 of 28 items at each level, worst SRAM output load 10.2 fF at the top | sof-stage-7, sof-top-15 | met |
-| cells | 24,000 a partition and 28,000 in the top, planned | 46,521 placed a partition and 47,899 in the top (about 234,000 in all) | layout-13 | planned size corrected |
-| die | rectangle at 1.3:1, long side south | 3,597.12 x 2,766.96 um, 1.300 | layout-10 (dcf740f) | met |
-| utilization | 63% in the partition, 62% in the top | 63.0% and 61.4% at the floorplan; placed, 65.8% in the partition (within the check's 67%) and 62.1% in the top | layout-4, layout-10, own-10 | met |
-| plain channels | at most 30 um | 29.76 um across, 26.46 um between rows | layout-10 | met |
-| global route of the top | no overflow (design review DR8) | 10 tracks over on 10 edges, each with free tracks; the router leaves no violation | layout-14 | missed, listed |
-| pins and layers | streams south, ring and power control west; partition to TopMetal1, top to TopMetal2 | held by the floorplan check, 22 and 25 items | own-10 | met |
-| feed taps | 6 VDD, 6 VSS, 4 VDD_SW on TopMetal2 | 6, 6 and 4, the switched ones over u_stage3 and u_stage4 | own-10 | met |
-| supplies hooked | every supply pin on its net, each net in one piece | grid check passes at both levels; every rail one piece from its taps | sof-stage-7, sof-top-15, own-10 | met |
-| static IR drop | within 2% per rail at 1.25 times full load (1.0% top, 0.6% partition at the workload) | partition 0.090%; top VSS 0.71%, VDD 0.39%, VDD_SW 0.32% | sof-stage-7, sof-top-15 | met |
-| full scan and clock gating | every flop scanned, gates with test enable | every chain flushed at its stitched length at both levels (top chains 13,154 / 13,150 / 13,150 / 1,363) | own-10 | met |
-| four-state reset check | no control output unknown after reset | 10 control outputs known, RTL and final netlists | own-10 | met |
-| domain-off four-state simulation | no always-on output or ring read-back unknown, two-stage result equal to the model | 5 fields equal to the model, 2,675 ring beats read, none unknown, 9 outputs known in 36,068 cycles | own-10 | met |
-| equivalence | last netlist equal to the RTL | sign-off's equiv passes at both levels | sof-stage-7, sof-top-15 | met |
-| LVS: u_stage1, u_stage2 on VDD, u_stage3, u_stage4 on VDD_SW | as stated | top LVS passes against a reference netlist with those connections; the rail check finds them so in the top's GDS | sof-top-15, own-10 | met |
-| DRC by the kit's decks, no waiver | no marker | main and extra rules at both levels, no marker | sof-stage-7, sof-top-15 | met |
-| sign-off in func4, func2 and shift at both levels | SIGNOFF PASS | SIGNOFF PASS at both levels | sof-stage-7, sof-top-15 | met |
+| field interval, 16 codes, four stages | at most 8,680 cycles | 5,888 cycles | sof-top-17 (goal) | met |
+| outline | die at most 1,815,000 um2 (partition) and 9,960,000 um2 (top) | 1,812,912 and 9,953,087 um2 | sof-stage-10, sof-top-17 (goals) | met |
+| setup margin (release 1.1) | at least 0.40 ns at every mode and corner | partition +0.486 ns, top +0.869 ns | sof-stage-10, sof-top-17 (goals) | met |
+| testbench on the RTL and netlists | every run passes | bench 14 of 14 items (partition) and 16 of 16 (top); gate-level simulation 20 of 20 (partition) and 24 of 24 (top); the simulator's 12 runs with the RTL checkers | sof-stage-10, sof-top-17, own-12 | met |
+| mutants | 85% of 30, 70% of 20 in control | partition 26 of 30 (control 19 of 20), top 26 of 30 (control 18 of 20) | sof-stage-10, sof-top-17 | met |
+| coverage | 90% of lines and branches | partition 99.7% and 99.6%, top 99.1% and 99.1% | sof-stage-10, sof-top-17 | met |
+| clocks 8.0 / 50 / 40 ns, uncertainty 0.25 / 0.05 ns, port delays, slow and fast corners, every mode | slack not negative | partition +0.486 ns setup, +0.088 ns hold; top +0.869 ns setup, +0.122 ns hold, the partitions by their views | sof-stage-10, sof-top-17 | met |
+| flat timing across the hierarchy, on sign-off's extraction | slack not negative, and 0.40 ns of setup at slow | +0.545 ns setup at slow, +0.088 ns hold at fast, every mode (runs/worst_paths.rst) | own-12 | met |
+| partition timing views | bound flat timing within 10 ps at every corner | no arc beyond the bound at slow, typ or fast, mean pessimism under 3 ps; a view 30 ps too fast is refused (runs/timing_model.rst) | own-12 | met |
+| slew, load and fanout limits | Liberty's and the SDC's | 28 of 28 items at each level, worst SRAM output load 9.6 fF in the partition and 11.1 fF at the top | sof-stage-10, sof-top-17 | met |
+| cells | 24,000 a partition and 28,000 in the top, planned | 46,074 placed a partition and 53,791 in the top (about 238,000 in all) | sof-stage-10, sof-top-17 | planned size corrected |
+| die | rectangle at 1.3:1, long side south | 3,597.12 x 2,766.96 um, 1.300 | own-12 | met |
+| utilization | 63% in the partition, 62% in the top | 63.0% and 61.4% at the floorplan; placed, 65.8% in the partition (within the check's 67%) and 62.0% in the top | own-12 | met |
+| plain channels | at most 30 um | 29.76 um across, 26.46 um between rows | own-12 | met |
+| global route of the top | no overflow (design review DR8) | 10 tracks over on 10 edges, each with free tracks; the router leaves no violation | layout-15 | missed, listed |
+| pins and layers | streams south, ring and power control west; partition to TopMetal1, top to TopMetal2 | held by the floorplan check, 22 and 25 items | own-12 | met |
+| feed taps | 6 VDD, 6 VSS, 4 VDD_SW on TopMetal2 | 6, 6 and 4, the switched ones over u_stage3 and u_stage4 | own-12 | met |
+| supplies hooked | every supply pin on its net, each net in one piece | grid check passes at both levels; every rail one piece from its taps | sof-stage-10, sof-top-17, own-12 | met |
+| static IR drop | within 2% per rail at 1.25 times full load (1.0% top, 0.6% partition at the workload) | partition 0.081%; top VSS 0.72%, VDD 0.38%, VDD_SW 0.32% on clean-5's layout at a81ee83; not measured on layout-15 | sof-stage-10, sof-top-16 | partition met, top open |
+| power | the workload's, within 2% of release 1.0 | partition 61.4 mW (61.3 in release 1.0); the top's total not measured on layout-15, since sof-top-17 left the partitions out | sof-stage-10 | partition met, top open |
+| full scan and clock gating | every flop scanned, gates with test enable | every chain flushed at its stitched length at both levels | own-12 | met |
+| four-state reset check | no control output unknown after reset | 10 control outputs known, RTL and final netlists | own-12 | met |
+| domain-off four-state simulation | no always-on output or ring read-back unknown, two-stage result equal to the model | 5 fields equal to the model, 2,675 ring beats read, none unknown, 9 outputs known in 36,068 cycles | own-12 | met |
+| equivalence | last netlist equal to the RTL | sign-off's equiv passes at both levels | sof-stage-10, sof-top-17 | met |
+| LVS: u_stage1, u_stage2 on VDD, u_stage3, u_stage4 on VDD_SW | as stated | the reference netlist has those connections and the rail check finds them so in the top's GDS; top LVS passed on clean-5's layout and failed on layout-15 for want of the partition's run | own-12, sof-top-16, sof-top-17 | open at the top |
+| DRC by the kit's decks, no waiver | no marker | main and extra rules, no marker, in the partition and on clean-5's top; one extra deck of the top on layout-15 was killed for memory | sof-stage-10, sof-top-16, sof-top-17 | open at the top |
+| sign-off in func4, func2 and shift at both levels | SIGNOFF PASS | partition SIGNOFF PASS, and with `--release`; top SIGNOFF FAIL by faults of the run | sof-stage-10, rel-stage-3, sof-top-17 | open at the top |
 
 ## Sign-off
 
 Both levels are built by `make` from a clean checkout and judged by the
-sign-off command (`signoff run signoff/NAME.toml --record`). clean-4 is the
-run of record. The runs before it were made on earlier layouts or on the
-platform's older cell Liberty, and their figures are superseded.
+sign-off command (`signoff run signoff/NAME.toml --record`). The runs on the
+files of commit 69db162 are the runs of record. The runs before them were made
+on earlier layouts, and their figures are superseded.
 
 | level | run | layout | verdict | open items |
 |---|---|---|---|---|
-| jd_stage | sof-stage-3, sof-stage-4 | layout-4, layout-9 | SIGNOFF PASS, 28 checks | superseded |
-| jd_top | sof-top-4, sof-top-6 | layout-8, layout-10 | stopped or failed (scan joins, IR on VSS) | fixed in layout-9 to layout-12 |
-| jd_top | sof-top-7, sof-top-8, sof-top-10 | layout-12 | partial, stopped, PASS without the extra DRC rules | superseded |
-| both | clean-1, clean-2 | layout-12 | SIGNOFF PASS at both levels from `make -k signoff` | superseded |
-| jd_top | sof-top-13 | layout-13 | stopped: no passing partition run newer than its files | partition signed off again first |
-| both | sof-stage-6, sof-top-14 | layout-9, layout-13 | SIGNOFF PASS, run step by step | superseded |
-| jd_top | views-1 | layout-14 with views from scaled wires | timing failed min_period by 15 ps | views reverted |
-| both | clean-3 | layout-14 | stopped after the partition's 26th check | sign-off switched to the kit's Liberty |
-| both | clean-4 (sof-stage-7, sof-top-15, own-10) | layout-9, layout-14 | SIGNOFF PASS at both levels, own checks pass | global route overflow, listed |
-| both | rel-stage-1, rel-top-1 | layout-9, layout-14, at commit 822075e | SIGNOFF PASS with `--release`, 30 and 31 checks | none |
+| both | clean-4 (sof-stage-7, sof-top-15, own-10) | layout-9, layout-14 | SIGNOFF PASS at both levels, own checks pass | superseded by release 1.1 |
 | both | rel-stage-2, rel-top-2 | release 1.0, commit 0076ed7 | SIGNOFF PASS with `--release`, 30 and 31 checks | global route overflow, listed |
+| jd_stage | sof-stage-8 | layout-15 before the clean run | record failed (release 1.0's slack in runs/signoff.csv), every other check passed | recorded by clean-5 |
+| both | clean-5 (sof-stage-9, sof-top-16, own-11) | layout-15 at a81ee83, abstract drawn in full | partition SIGNOFF PASS with every goal; top stopped in the routing check after 28 checks passed | superseded by the runs below |
+| both | sof-stage-10, sof-top-17, own-12 | layout-15 at 69db162 | partition SIGNOFF PASS with every goal; top SIGNOFF FAIL, 27 checks passed, lvs, drc and levels failed by faults of the run; own checks pass | global route overflow, listed |
+| jd_stage | rel-stage-3 | layout-15 at 69db162 | SIGNOFF PASS with `--release`, 30 checks | none |
+
+Earlier runs, from the first layouts to release 1.0, are listed in
+`runs/index.rst` and recorded in `runs/signoff_runs.rst`.
 
 The project's own checks (`make -k signoff` runs them beside the command,
 and flat timing and the timing-view check after it) cover the floorplan and
 scan targets, feed taps, the partitions' rails from the GDS, clock arrival at
 port registers, the simulator's bench with the RTL checkers, flat timing at
-both corners in every mode on sign-off's extraction, the partition's timing
-views against flat timing, scan shift through every chain, the four-state
-reset check and the domain-off run. Each of them is also seen to refuse a
-spoiled input (its `-bad` target).
+both corners in every mode on sign-off's extraction, the bound of the
+partition's timing views against flat timing, scan shift through every
+chain, the four-state reset check and the domain-off run. Each of them is
+also seen to refuse a spoiled input (its `-bad` target).
+
+## Hand-off
+
+`make handoff` (part of `make`) writes the hand-off set into
+`build/handoff/` with `MANIFEST.tsv`, which gives each file's level, corner
+or mode, flow stage and SHA-256:
+
+| view | files | made by |
+|---|---|---|
+| GDS | `jd_top.gds`, `jd_stage.gds` | final database and GDS merge (`flow/final.tcl`, `flow/gds.py`) |
+| DEF and netlist | `LEVEL.def`, `LEVEL.v` | final database (`flow/final.tcl`) |
+| abstract | `jd_stage.lef` (and `jd_top.lef`) | `flow/abstract.tcl` |
+| timing model | `LEVEL_slow.lib`, `_typ.lib`, `_fast.lib` | `flow/timing_model.tcl`, one corner a session, from that corner's SPEF |
+| SPEF | `LEVEL_slow.spef`, `_typ.spef`, `_fast.spef` | final extraction by OpenROAD's extractor (`flow/extract.tcl`) with sign-off's capacitance factor (1.12, 1.0, 0.88) |
+| SDC | `jd_top_func4.sdc`, `_func2.sdc`, `_shift.sdc`, `jd_stage_func.sdc`, `_shift.sdc` | `flow/write_sdc.tcl` on the routed database |
+| UPF | `jd_top.upf` | `upf/jd_top.upf` |
+
+The integration notes (`doc/integration.rst`) give the pins, taps, clocks,
+resets, power handshake, scan, ring and the use of the partition's views.
 
 ## Release 1.0
 
@@ -136,23 +205,6 @@ Not signed off, or standing as a listed miss:
 - the partition's timing views come from the nominal wires, so the top's
   sign-off sees their clock-to-output up to 0.12 ns short at slow without
   derate; flat timing on sign-off's wires covers those paths and passes.
-
-`make handoff` (part of `make`) writes the hand-off set into
-`build/handoff/` with `MANIFEST.tsv`, which gives each file's level, corner
-or mode, flow stage and SHA-256:
-
-| view | files | made by |
-|---|---|---|
-| GDS | `jd_top.gds`, `jd_stage.gds` | final database and GDS merge (`flow/final.tcl`, `flow/gds.py`) |
-| DEF and netlist | `LEVEL.def`, `LEVEL.v` | final database (`flow/final.tcl`) |
-| abstract | `jd_stage.lef` (and `jd_top.lef`) | `flow/abstract.tcl` |
-| timing model | `LEVEL_slow.lib`, `_typ.lib`, `_fast.lib` | `flow/timing_model.tcl`, one corner a session |
-| SPEF | `LEVEL_slow.spef`, `_typ.spef`, `_fast.spef` | final extraction with sign-off's capacitance factor (1.12, 1.0, 0.88) |
-| SDC | `jd_top_func4.sdc`, `_func2.sdc`, `_shift.sdc`, `jd_stage_func.sdc`, `_shift.sdc` | `flow/write_sdc.tcl` on the routed database |
-| UPF | `jd_top.upf` | `upf/jd_top.upf` |
-
-The integration notes (`doc/integration.rst`) give the pins, taps, clocks,
-resets, power handshake, scan, ring and the use of the partition's views.
 
 ## RTL freeze
 
