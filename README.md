@@ -241,6 +241,7 @@ project's own checks. `make ci` runs what CI runs. The test command is
 
     bash .ci/run
 
-The project needs the sign-off command `signoff`, and the synthesis, layout,
-simulation and equivalence tools that `tools/README.rst` names, with the IHP
-SG13G2 kit in `$PDK_ROOT`.
+The project needs the sign-off command `signoff`, the synthesis, layout,
+simulation and equivalence tools that `tools/README.rst` names, OpenROAD,
+whose extractor the flow calls on the routed DEF, and the IHP SG13G2 kit in
+`$PDK_ROOT`.
