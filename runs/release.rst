@@ -59,7 +59,17 @@ partition, and its power and IR drop left the partitions out (43.2 mW, and
 0% on VDD_SW). One deck of the kit's extra rules was killed with the
 machine's 47 GB shared by the top's run, the partition's run, CI and the own
 checks. ``runs/signoff.csv`` keeps release 1.0's figures of the top, since no
-passing top run recorded new ones. A run of those five checks alone on the same files (sof-top-18, ``--only lvs,drc,levels,power,ir``), started once the partition's run had ended, had not ended when this was written, and a run limited so is no sign-off.
+passing top run recorded new ones. A run of those five checks alone on the same files (sof-top-18, ``--only
+lvs,drc,levels,power,ir``), started at 06:32 once the partition's run had
+ended, passed these before this was written, with DRC still running::
+
+    PASS  power        4 of 4 items passed, 535 s
+    PASS  ir           3 of 3 items passed, 917 s
+    PASS  lvs          13 of 13 items passed, 1023 s
+
+Its static drop is 0.41% on VDD, 0.32% on VDD_SW and 0.71% on VSS against
+the top's 1.0% (release 1.0: 0.39%, 0.32% and 0.71%). A run limited so is
+no sign-off.
 Both runs of clean-5 are kept: sof-stage-9 passed as sof-stage-10 did, with
 the same figures, and sof-top-16 had passed 28 checks, every timing, power,
 IR, LVS and DRC check among them, when it was stopped in the routing check.
@@ -81,8 +91,8 @@ partitions' supply pins are::
     u_stage4 .VDD(VDD_SW) .VSS(VSS)
 
 In sof-top-17 the comparison was refused before it started, since the
-partition's run was missing. On clean-5's layout at a81ee83, whose partition
-is the same, the top's LVS passed (13 of 13 items, sof-top-16).
+partition's run was missing. In sof-top-18, on the same files, it passed
+(13 of 13 items), as it had on clean-5's layout at a81ee83 (sof-top-16).
 
 The rail check on the GDS (``make check-rails``, own-12) finds each
 partition's supply pins on the rail that the database gives them, and every

@@ -66,7 +66,11 @@ partition's run was still writing, so it found no passing run of the
 partition's GDS (levels, and lvs inside the partition), and one deck of the
 kit's extra DRC rules was killed with the machine's memory shared by four
 runs. For the same reason its power and IR drop left out the partitions.
-A run of those five checks alone on the same files (sof-top-18, `--only lvs,drc,levels,power,ir`), started once the partition's run had ended, had not ended when this was written, and a run limited so is no sign-off. The clean run from a fresh clone (clean-5,
+A run of those five checks alone on the same files (sof-top-18,
+`--only lvs,drc,levels,power,ir`), started once the partition's run had
+ended, passed LVS (13 of 13 items), power and IR drop (VDD 0.41%, VDD_SW
+0.32%, VSS 0.71%); its DRC was still running when this was written, and a
+run limited so is no sign-off. The clean run from a fresh clone (clean-5,
 commit a81ee83) signed the partition off (sof-stage-9) and passed 28 of the
 top's checks, LVS, DRC with the extra rules, power and IR among them, before
 it was stopped in the routing check, which took half an hour a strip of the
@@ -115,13 +119,13 @@ the fast one for hold.
 | pins and layers | streams south, ring and power control west; partition to TopMetal1, top to TopMetal2 | held by the floorplan check, 22 and 25 items | own-12 | met |
 | feed taps | 6 VDD, 6 VSS, 4 VDD_SW on TopMetal2 | 6, 6 and 4, the switched ones over u_stage3 and u_stage4 | own-12 | met |
 | supplies hooked | every supply pin on its net, each net in one piece | grid check passes at both levels; every rail one piece from its taps | sof-stage-10, sof-top-17, own-12 | met |
-| static IR drop | within 2% per rail at 1.25 times full load (1.0% top, 0.6% partition at the workload) | partition 0.081%; top VSS 0.72%, VDD 0.38%, VDD_SW 0.32% on clean-5's layout at a81ee83; not measured on layout-15 | sof-stage-10, sof-top-16 | partition met, top open |
+| static IR drop | within 2% per rail at 1.25 times full load (1.0% top, 0.6% partition at the workload) | partition 0.081%; top VSS 0.71%, VDD 0.41%, VDD_SW 0.32% (release 1.0: 0.71%, 0.39%, 0.32%) | sof-stage-10, sof-top-18 (limited run) | met, the top's figure not from a sign-off |
 | power | the workload's, within 2% of release 1.0 | partition 61.4 mW (61.3 in release 1.0); the top's total not measured on layout-15, since sof-top-17 left the partitions out | sof-stage-10 | partition met, top open |
 | full scan and clock gating | every flop scanned, gates with test enable | every chain flushed at its stitched length at both levels | own-12 | met |
 | four-state reset check | no control output unknown after reset | 10 control outputs known, RTL and final netlists | own-12 | met |
 | domain-off four-state simulation | no always-on output or ring read-back unknown, two-stage result equal to the model | 5 fields equal to the model, 2,675 ring beats read, none unknown, 9 outputs known in 36,068 cycles | own-12 | met |
 | equivalence | last netlist equal to the RTL | sign-off's equiv passes at both levels | sof-stage-10, sof-top-17 | met |
-| LVS: u_stage1, u_stage2 on VDD, u_stage3, u_stage4 on VDD_SW | as stated | the reference netlist has those connections and the rail check finds them so in the top's GDS; top LVS passed on clean-5's layout and failed on layout-15 for want of the partition's run | own-12, sof-top-16, sof-top-17 | open at the top |
+| LVS: u_stage1, u_stage2 on VDD, u_stage3, u_stage4 on VDD_SW | as stated | the reference netlist has those connections and the rail check finds them so in the top's GDS; top LVS passes (13 of 13 items) in a limited run, after failing in sof-top-17 for want of the partition's run | own-12, sof-top-17, sof-top-18 | met, not from a sign-off |
 | DRC by the kit's decks, no waiver | no marker | main and extra rules, no marker, in the partition and on clean-5's top; one extra deck of the top on layout-15 was killed for memory | sof-stage-10, sof-top-16, sof-top-17 | open at the top |
 | sign-off in func4, func2 and shift at both levels | SIGNOFF PASS | partition SIGNOFF PASS, and with `--release`; top SIGNOFF FAIL by faults of the run | sof-stage-10, rel-stage-3, sof-top-17 | open at the top |
 
