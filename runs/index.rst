@@ -109,6 +109,7 @@ sof-stage-10 69db162  jd_stage sign-off, PASS     +0.486 s/o   0       +0.088 - 
 sof-top-17   69db162  jd_top   sign-off, FAIL     +0.869 s/o   0       +0.122 10           0            27 passed, run faults      release.rst
 own-12       69db162  both     own checks         +0.545 flat  0       +0.088 -            -            views bounded              timing_model.rst
 rel-stage-3  69db162  jd_stage release, PASS      +0.486 s/o   0       +0.088 -            0            30 checks, record 16 of 16 release.rst
+sof-top-18   69db162  jd_top   lvs, drc, levels   -            -       -      -            -            lvs, power, ir pass        release.rst
 ============ ======== ======== ================== ============ ======= ====== ============ ============ ========================== =======================
 
 RTL freeze: the RTL is frozen at commit e2c4b37, the last commit that
