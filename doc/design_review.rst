@@ -76,7 +76,7 @@ the case, and says where that has not run yet.
      - minor
      - SRAM hold was quoted as 0.85 ns, and the kit's slow Liberty gives up to 1.38 ns.
      - The budget uses the kit's figures, about 3,500 hold cells.
-     - hold slack at both corners at sign-off: +0.099 ns in the partition (sof-stage-4) and +0.137 ns at the top (sof-top-10), both at the fast corner
+     - hold slack at both corners at sign-off: +0.088 ns in the partition (sof-stage-11) and +0.122 ns at the top (sof-top-19), both at the fast corner
    * - DR13
      - minor
      - The partition had a longer tap budget in func2 than in func4, though both taps run the same distance.

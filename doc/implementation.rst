@@ -296,16 +296,17 @@ The limit of 2% per rail at 1.25 times full load is 1.6% at the workload's
 power. It is shared as 0.6% inside the partition and 1.0% at the top, because
 the drops of the two levels add. The sign-off command measures the static
 drop from the workload's power, with each partition at the power of its own
-run (60.58 mW).
+run (61.45 mW).
 
-======== ======== ======= ====== ===========
+======== ======== ======= ====== ============
 level    net      drop    limit  run
-======== ======== ======= ====== ===========
-jd_stage VDD, VSS 0.088%  0.6%   sof-stage-4
-jd_top   VDD      0.36%   1.0%   sof-top-10
-jd_top   VDD_SW   0.32%   1.0%   sof-top-10
-jd_top   VSS      0.69%   1.0%   sof-top-10
-======== ======== ======= ====== ===========
+======== ======== ======= ====== ============
+jd_stage VDD      0.081%  0.6%   sof-stage-11
+jd_stage VSS      0.077%  0.6%   sof-stage-11
+jd_top   VDD      0.41%   1.0%   sof-top-19
+jd_top   VDD_SW   0.32%   1.0%   sof-top-19
+jd_top   VSS      0.71%   1.0%   sof-top-19
+======== ======== ======= ====== ============
 
 With TopMetal2 straps of 5 um, VSS reached 1.0988% at u_stage2, whose only
 VSS tap takes the partition's whole ground current along one strap. The

@@ -110,6 +110,13 @@ sof-top-17   69db162  jd_top   sign-off, FAIL     +0.869 s/o   0       +0.122 10
 own-12       69db162  both     own checks         +0.545 flat  0       +0.088 -            -            views bounded              timing_model.rst
 rel-stage-3  69db162  jd_stage release, PASS      +0.486 s/o   0       +0.088 -            0            30 checks, record 16 of 16 release.rst
 sof-top-18   69db162  jd_top   lvs, drc, levels   -            -       -      -            -            lvs, power, ir pass        release.rst
+clean-6      261875d  both     make signoff, PASS -            -       -      -            -            release 1.1, clean clone   release.rst
+sof-stage-11 261875d  jd_stage sign-off, PASS     +0.486 s/o   0       +0.088 -            0            clean-6, 29 checks         release.rst
+sof-top-19   261875d  jd_top   sign-off, PASS     +0.869 s/o   0       +0.122 10           0            clean-6, power 289 mW      release.rst
+own-13       261875d  both     own checks         +0.545 flat  0       +0.088 -            -            clean-6, views bounded     release.rst
+rel-stage-4  261875d  jd_stage release, PASS      +0.486 s/o   0       +0.088 -            0            release 1.1, 30 checks     release.rst
+rel-top-3    261875d  jd_top   release, PASS      +0.869 s/o   0       +0.122 -            0            release 1.1, 31 checks     release.rst
+ci-15        261875d  both     CI from a clone    -            -       -      -            -            -                          (28 passed, 0 failed)
 ============ ======== ======== ================== ============ ======= ====== ============ ============ ========================== =======================
 
 RTL freeze: the RTL is frozen at commit e2c4b37, the last commit that

@@ -4,84 +4,85 @@ Releases
 Release 1.1
 -----------
 
-Release 1.1 is built from the files of commit 69db162: layout-15, with the
-partition's setup repairs aimed at 0.6 ns and the top's at 0.5 ns, the routed
-wires extracted as sign-off extracts them, the partition's abstract drawn
-along its edges and closed inside, and timing views that bound flat timing.
-The commits after it change only documents, which make does not read:
-``README.md``, ``doc/``, ``runs/`` and the tool notes
-(``tools/README.rst``). ``runs/signoff.csv`` holds the figures that
-sof-stage-10 and sof-top-17 recorded.
+Release 1.1 is commit 261875d. Its design files are those of commit 69db162
+(layout-15): the partition's setup repairs aimed at 0.6 ns and the top's at
+0.5 ns, the routed wires extracted as sign-off extracts them, the
+partition's abstract drawn along its edges and closed inside, and timing
+views that bound flat timing. The commits from 69db162 to 261875d change
+only documents, which make does not read: ``README.md``, ``doc/``,
+``runs/`` and the tool notes (``tools/README.rst``).
 
-The runs of record were made in the project's checkout, on a build that
-make brought up to the files of commit 69db162 step by step, not from a clean
-clone. Its partition was last laid out before commit a81ee83, and a later
-rebuild gave the same DEF byte for byte. The top's ``signoff run --release``
-was not run on this release. Both are the next work. The clean run clean-5,
-from a fresh clone of commit a81ee83 into an empty build folder, signed the
-partition off with
-every goal (sof-stage-9) and passed 28 of the top's checks before it was
-stopped in the routing check, which ran half an hour a strip of the die on
-the partition's abstract of that commit, drawn in full with 2.3 million
-shapes. Commit 1eca034 draws the abstract only along its edges, and commit
-69db162 lowers the top's setup aim, so the top of clean-5 is superseded.
+clean-6 is ``make -k -j2 signoff`` from a fresh clone of commit 261875d into
+an empty build folder under ``/var/cache``, started at 07:30 with nothing
+else running. It rebuilt both levels from synthesis to GDS and the views,
+ran the sign-off command on the partition (sof-stage-11) and then on the top
+(sof-top-19), both with ``--record``, and ran every own check (own-13). It
+ended after 1:07:09 with exit status 0::
 
-The runs on the files of commit 69db162 (own-12 is ``make`` of the own
-checks, flat timing and the timing-view check, with their ``-bad`` targets;
-the sign-off runs used ``--record``, which wrote ``runs/signoff.csv``)::
+    SIGNOFF PASS jd_stage: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS jd_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+    flat jd_top func4 slow: setup WNS 0.545 TNS 0.000, hold WNS 0.161 TNS 0.000, unconstrained 0: PASS
+    flat jd_top func4 fast: setup WNS 2.910 TNS 0.000, hold WNS 0.088 TNS 0.000, unconstrained 0: PASS
+    timing model check slow: 4852 arcs compared, 0 beyond the bound, 0 view-only, 8 flat-only, 287 pins not timed: PASS
+    timing model check typ: 4852 arcs compared, 0 beyond the bound, 0 view-only, 8 flat-only, 287 pins not timed: PASS
+    timing model check fast: 4852 arcs compared, 0 beyond the bound, 0 view-only, 8 flat-only, 287 pins not timed: PASS
 
-    sof-stage-10  SIGNOFF PASS jd_stage: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
-    rel-stage-3   SIGNOFF PASS jd_stage: 30 passed; not applicable: frozen, rebuilt, levels, faults
-    sof-top-17    SIGNOFF FAIL jd_top (not signed off): 27 passed; failed: drc, lvs, levels; not applicable: frozen, rebuilt, faults, record
-    ci-14         28 passed, 0 failed, 0 failed as listed in signoff/pending
+Every goal passed at both levels. The top's goals::
 
-rel-stage-3 is ``signoff run signoff/jd_stage.toml --release`` into a folder
-of its own, after sof-stage-10 had recorded the partition's figures. Its
-record check passed 16 of 16 figures within 2%, and, as on every release of
-over 10,000 cells, it left the kit's extra DRC rules out; sof-stage-10 ran
-them with no marker. The goal check of both partition runs passed both
-goals::
+    bench_field_interval_cycles : 5888 (at most 8680)
+    die_area_um2 : 9.9531e+06 (at most 9.96e+06)
+    setup_slack_ns : 0.86933 (at least 0.4)
 
-    PASS  goals        2 of 2 items passed, 0 s
+The top's DRC ran the kit's main and extra rules (862 rules, no marker),
+with each partition taken as a black box that its own run had passed. Its
+LVS passed 13 of 13 items, and its power (289.0 mW in all, each partition
+counted with the 61.45 mW of its own run) and static IR drop (VDD 0.41%,
+VDD_SW 0.32%, VSS 0.71%, against 1.0%) lie within 2% of release 1.0's
+(289.2 mW; 0.39%, 0.32%, 0.71%). clean-6's layouts equal those of
+sof-stage-10 and sof-top-17 in the project's checkout: both final DEF files
+are the same byte for byte, and the views too. Its figures of the
+partition equal sof-stage-10's, and its figures of the top equal
+sof-top-17's except power, which sof-top-17 took without the partitions.
+``runs/signoff.csv`` holds the figures that clean-6 recorded.
 
-sof-top-17 passed 27 checks, every timing check among them (69 of 69 items,
-setup +0.869 ns at slow and hold +0.122 ns at fast), and all three goals of
-the top (field interval, die area and setup slack). Its three failures are
-faults of the run, not of the layout::
+The release runs are ``signoff run signoff/NAME.toml --release`` in the same
+clone, each into a folder of its own. rel-stage-4 ran beside the end of
+sof-top-19 at 4 threads, and rel-top-3 after both, at 8::
+
+    rel-stage-4   PASS  record       16 of 16 items passed, 0 s
+                  SIGNOFF PASS jd_stage: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    rel-top-3     PASS  record       16 of 16 items passed, 0 s
+                  SIGNOFF PASS jd_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+As on every release of over 10,000 cells, both left the kit's extra DRC
+rules out, which clean-6 ran. CI from a fresh clone of commit 261875d
+(ci-15) closed with "28 passed, 0 failed, 0 failed as listed in signoff/pending".
+
+What came before clean-6 on the same files. sof-stage-10 and rel-stage-3
+passed in the project's checkout. The top's run there, sof-top-17, passed
+27 checks and failed three by faults of the run: it was started while the
+partition's run was still writing ``build/signoff/jd_stage``, so it found
+no passing run of the partition (levels, and lvs inside the partition) and
+its power left the partitions out (43.2 mW), and one deck of the kit's extra
+rules, run flat for want of that report, was killed with the machine's 47 GB
+shared by four runs::
 
     drc    run error klayout exited with -9: no output; see .../signoff/jd_top/drc/extra4.log
     lvs    inside/jd_stage error nothing shows that this macro is clean: give its SPICE as netlist, or give its gds and sign that off first
     levels jd_stage fail no run of its own has judged this GDS; see 'signoff help levels'
 
-The top's run was started at 05:06, while sof-stage-10 (04:58 to 05:20) was
-still writing ``build/signoff/jd_stage``, so it found no passing run of the
-partition, and its power and IR drop left the partitions out (43.2 mW, and
-0% on VDD_SW). One deck of the kit's extra rules was killed with the
-machine's 47 GB shared by the top's run, the partition's run, CI and the own
-checks. ``runs/signoff.csv`` keeps release 1.0's figures of the top, since no
-passing top run recorded new ones. A run of those five checks alone on the same files (sof-top-18, ``--only
-lvs,drc,levels,power,ir``), started at 06:32 once the partition's run had
-ended, passed these before this was written, with DRC still running::
-
-    PASS  power        4 of 4 items passed, 535 s
-    PASS  ir           3 of 3 items passed, 917 s
-    PASS  lvs          13 of 13 items passed, 1023 s
-
-Its static drop is 0.41% on VDD, 0.32% on VDD_SW and 0.71% on VSS against
-the top's 1.0% (release 1.0: 0.39%, 0.32% and 0.71%). A run limited so is
-no sign-off.
-Both runs of clean-5 are kept: sof-stage-9 passed as sof-stage-10 did, with
-the same figures, and sof-top-16 had passed 28 checks, every timing, power,
-IR, LVS and DRC check among them, when it was stopped in the routing check.
-That check took 26 and 39 minutes for the first two of six strips of the
-die on the partition's abstract of commit a81ee83, drawn in full with 2.3
-million shapes. On the abstract of commit 1eca034, drawn only along the
-partition's edges, the same check passed in 809 s (sof-top-17).
+sof-top-18 reran those checks with power and IR drop alone and passed LVS,
+power and IR drop before it was stopped in DRC. clean-5, from a fresh clone
+of commit a81ee83, signed the partition off (sof-stage-9) and passed 28 of
+the top's checks before it was stopped in the routing check, which took
+half an hour a strip of the die on that commit's abstract, drawn in full
+with 2.3 million shapes. On the abstract of commit 1eca034, drawn only along
+the partition's edges, the same check passed in 912 s (sof-top-19).
 
 Evidence for the requirements' own checks, release 1.1
 ------------------------------------------------------
 
-Top-level LVS. In the power-aware netlist of the routed top that sof-top-17
+Top-level LVS. In the power-aware netlist of the routed top that sof-top-19
 compared with the top's GDS (``build/signoff/jd_top/layout/final.pg.v``) the
 partitions' supply pins are::
 
@@ -90,11 +91,9 @@ partitions' supply pins are::
     u_stage3 .VDD(VDD_SW) .VSS(VSS)
     u_stage4 .VDD(VDD_SW) .VSS(VSS)
 
-In sof-top-17 the comparison was refused before it started, since the
-partition's run was missing. In sof-top-18, on the same files, it passed
-(13 of 13 items), as it had on clean-5's layout at a81ee83 (sof-top-16).
+The comparison passed (13 of 13 items) in sof-top-19 and again in rel-top-3.
 
-The rail check on the GDS (``make check-rails``, own-12) finds each
+The rail check on the GDS (``make check-rails``, own-13) finds each
 partition's supply pins on the rail that the database gives them, and every
 rail in one piece from its taps::
 
@@ -107,7 +106,7 @@ rail in one piece from its taps::
     rail VSS taps=6 reached=6 pieces=1 names=VSS ok
     RAILS PASS
 
-The domain-off simulation (``make domain-off``, own-12) runs the bench's
+The domain-off simulation (``make domain-off``, own-13) runs the bench's
 two-stage test on the final netlists of both levels with the outputs of
 u_stage3 and u_stage4 forced unknown from 180 ns::
 

@@ -14,16 +14,16 @@ jd_stage,synth_cells,36542
 jd_stage,timed_endpoints,49528
 jd_stage,wire_length_um,2.53444e+06
 jd_top,bench_field_interval_cycles,5888
-jd_top,cell_area_um2,1.01381e+06
+jd_top,cell_area_um2,1.00188e+06
 jd_top,core_area_um2,9.81618e+06
 jd_top,die_area_um2,9.95309e+06
 jd_top,excepted_endpoints,6798
 jd_top,exceptions,16
-jd_top,hold_slack_ns,0.109104
+jd_top,hold_slack_ns,0.12159
 jd_top,max_delays_ns,8
 jd_top,period_ns,8
-jd_top,power_mw,289.212
-jd_top,setup_slack_ns,0.579321
+jd_top,power_mw,289.036
+jd_top,setup_slack_ns,0.869329
 jd_top,synth_cells,41292
 jd_top,timed_endpoints,63439
-jd_top,wire_length_um,3.13126e+06
+jd_top,wire_length_um,3.08059e+06

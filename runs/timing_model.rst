@@ -64,9 +64,10 @@ is sign-off's own method, read with the corner's capacitance factor.
 Release 1.1
 -----------
 
-The views of release 1.1, on the sign-off extraction of sof-stage-10 and
-sof-top-17 (files of commit 69db162, run own-12), pass at every corner with
-no arc beyond the bound. Pessimism in ns, view minus flat, positive safe:
+The views of release 1.1, on the sign-off extraction of sof-stage-11 and
+sof-top-19 (clean-6 on commit 261875d, run own-13), pass at every corner
+with no arc beyond the bound. own-12, in the project's checkout on the same
+layouts (commit 69db162), gave the same figures. Pessimism in ns, view minus flat, positive safe:
 
 ====== =================== ===== ======= ======= =======
 corner arc                 arcs  min     mean    max

@@ -1,9 +1,11 @@
 Worst paths at sign-off
 =======================
 
-The worst setup and hold path of each level, mode and corner on the files of
-commit 69db162 (runs sof-stage-10 and sof-top-17), from the sign-off
-command's ``timing/MODE/CORNER/setup.rpt`` and ``hold.rpt``. func2 gives the
+The worst setup and hold path of each level, mode and corner of release 1.1,
+commit 261875d (clean-6, runs sof-stage-11 and sof-top-19), from the
+sign-off command's ``timing/MODE/CORNER/setup.rpt`` and ``hold.rpt``. These
+reports are the same byte for byte as those of sof-stage-10 and sof-top-17
+on commit 69db162, which built the same layouts. func2 gives the
 same paths and figures as func4 at both levels. In shift the worst max check
 is a reset path bounded by set_max_delay. Times are in ns: launch is the
 clock's arrival at the start register (for a port, at the register that its
@@ -45,8 +47,7 @@ Against release 1.0
 -------------------
 
 ============== ========= ===================== ===========================
-level          check     release 1.0 (clean-4) release 1.1 (sof-stage-10,
-                                               sof-top-17)
+level          check     release 1.0 (clean-4) release 1.1 (clean-6)
 ============== ========= ===================== ===========================
 jd_stage       setup     +0.159                +0.486
 jd_stage       hold      +0.083                +0.088
@@ -56,7 +57,7 @@ flat           setup     +0.158                +0.545
 flat           hold      +0.083                +0.088
 ============== ========= ===================== ===========================
 
-Flat timing (own-12, on sign-off's extraction of both levels) finds the
+Flat timing (own-13, on sign-off's extraction of both levels) finds the
 partition's worst path inside the top at +0.545 ns at slow, where the
 partition's own run, with its port budgets, reads +0.486 ns. The clean run
 clean-5, with the top's aim at 0.6 ns, gave the top +0.619 ns and +0.119 ns.

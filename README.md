@@ -12,11 +12,11 @@ the chip's power controller cuts when a slot carries eight codes or fewer.
 
 ## Release 1.1
 
-Release 1.1 gives the partition the setup margin that the specification now
-asks for, 0.40 ns beyond the uncertainty at every mode and corner, and makes
-its timing views bound flat timing. It is the commit that adds this section,
-and it builds from the same files as commit 69db162, the commit of its
-sign-off runs. Release 1.0 stays buildable from commit 0076ed7.
+Release 1.1 is commit 261875d. It gives the partition the setup margin that
+the specification now asks for, 0.40 ns beyond the uncertainty at every mode
+and corner, and makes its timing views bound flat timing. Its design files
+are those of commit 69db162, and the commits between change only documents.
+Release 1.0 stays buildable from commit 0076ed7.
 
 What changed from release 1.0, and why:
 
@@ -32,17 +32,20 @@ What changed from release 1.0, and why:
   with the kit's rules and read with sign-off's capacitance factor at each
   corner (1.12 at slow, 0.88 at fast). The router's own extraction read 4.1%
   more capacitance than sign-off's. The partition's views are written from
-  these wires, so they bound flat timing, which `make timing-model-check`
-  now checks arc by arc within 10 ps and which a view 30 ps too fast fails.
+  these wires, one corner a session, so they bound flat timing, which
+  `make timing-model-check` now checks arc by arc within 10 ps and which a
+  view 30 ps too fast fails.
 - The partition's abstract keeps its shapes within 10 um of its edges as
   drawn, because merged obstructions beside a pin left the top's router two
-  Metal4 faults, and closes its busy layers further in. The ECO stage routes
-  the nets of a marker that the router leaves ahead of the rest.
+  Metal4 faults, and closes its busy layers further in. Drawn in full, it
+  made sign-off's routing check of the top take half an hour a strip of the
+  die. The ECO stage routes the nets of a marker that the router leaves
+  ahead of the rest.
 - The clock tree keeps no skew limit (two limited trees lost slack), and the
   RTL is unchanged: the step-code paths into the lanes have +0.64 ns without
   a copy of the register.
 
-| figure | release 1.0 (clean-4) | release 1.1 (sof-stage-10, sof-top-17, own-12) |
+| figure | release 1.0 (clean-4) | release 1.1 (clean-6) |
 |---|---|---|
 | partition setup slack, slow | +0.159 ns | +0.486 ns |
 | partition hold slack, fast | +0.083 ns | +0.088 ns |
@@ -50,100 +53,93 @@ What changed from release 1.0, and why:
 | top hold slack, fast | +0.109 ns | +0.122 ns |
 | flat setup slack, slow, every mode | +0.158 ns | +0.545 ns |
 | views against flat timing, slow | clock-to-output up to 0.115 ns fast | no arc beyond the 10 ps bound, the closest 4.2 ps short |
+| power, workload | 289.2 mW | 289.0 mW |
+| static IR drop, VDD / VDD_SW / VSS | 0.39% / 0.32% / 0.71% | 0.41% / 0.32% / 0.71% |
 
-Signed off: the partition, by sof-stage-10 (SIGNOFF PASS, 29 checks, every
-goal met) and by the release run rel-stage-3 (`signoff run --release`,
-SIGNOFF PASS, 30 checks, record 16 of 16), on the files of commit 69db162 in
-the project's checkout, with every own check passing there (own-12), the
-bounded timing-view check included. CI from a fresh clone of 69db162 closed
-with "28 passed, 0 failed, 0 failed as listed in signoff/pending" (ci-14).
-
-The top is not signed off in this release. Its run sof-top-17 passed 27
-checks, every timing, electrical, clock, routing, equivalence, gate-level,
-coverage and mutant check and both goals among them, and failed three for
-faults of the run rather than of the layout: it was started while the
-partition's run was still writing, so it found no passing run of the
-partition's GDS (levels, and lvs inside the partition), and one deck of the
-kit's extra DRC rules was killed with the machine's memory shared by four
-runs. For the same reason its power and IR drop left out the partitions.
-A run of those five checks alone on the same files (sof-top-18,
-`--only lvs,drc,levels,power,ir`), started once the partition's run had
-ended, passed LVS (13 of 13 items), power and IR drop (VDD 0.41%, VDD_SW
-0.32%, VSS 0.71%); its DRC was still running when this was written, and a
-run limited so is no sign-off. The clean run from a fresh clone (clean-5,
-commit a81ee83) signed the partition off (sof-stage-9) and passed 28 of the
-top's checks, LVS, DRC with the extra rules, power and IR among them, before
-it was stopped in the routing check, which took half an hour a strip of the
-die on that commit's abstract, drawn in full. The commits after it draw the
-abstract along its edges only and lower the top's setup aim
-(`runs/release.rst`).
+Signed off: both levels, by clean-6, `make -k signoff` from a fresh clone of
+commit 261875d into an empty build folder. It ended with exit status 0 after
+67 minutes. The sign-off command gave SIGNOFF PASS on the partition
+(sof-stage-11, 29 checks) and the top (sof-top-19, 30 checks, the kit's
+extra DRC rules included), with every goal met, and every own check passed
+(own-13), the bounded timing-view check among them. Then `signoff run
+--release` on the same commit gave SIGNOFF PASS at both levels, rel-stage-4
+(30 checks) and rel-top-3 (31 checks), each with its figures within
+2% of clean-6's. CI from a fresh clone of commit 261875d closed with "28
+passed, 0 failed, 0 failed as listed in signoff/pending" (ci-15).
+Both layouts of clean-6 equal those of the runs in the project's checkout
+(sof-stage-10, sof-top-17) byte for byte in their DEF. The records are in
+`runs/release.rst`.
 
 Not signed off, or standing as a listed miss:
 
-- the top, as above: no passing run of the top on the files of 69db162, and
-  no release run of it;
-- no `make -k signoff` from a clean clone of the files of 69db162 has run to
-  its end; clean-5 ran from a clean clone of a81ee83 and stopped as above;
 - the top's global route ends with 10 tracks over the router's reduced
   capacity on 10 edges, as in release 1.0 (design review DR8), with no
   violation after detailed routing;
 - the partition's placed utilization is 65.8% against its 63% (inside the
   floorplan check's allowance);
+- at a block of over 10,000 cells `--release` leaves out the kit's extra DRC
+  rules; the full runs of clean-6 ran them at both levels with no marker;
+- four mutants survive at each level (26 of 30 caught, above the 85% limit);
+  the testbench is locked as released in 1.0, so no test was added for them;
 - LANES = 2 is not offered, since the overlap of a field's last and first
   passes is not built.
 
 ## Targets and results
 
 Run names refer to `runs/index.rst`, which gives each run's commit and record.
-Every figure below is from the runs on the files of commit 69db162
-(sof-stage-10, sof-top-17 and own-12) unless the row names another run. Slack is the sign-off command's, at the slow corner for setup and
-the fast one for hold.
+Every figure below is from clean-6 on commit 261875d (sof-stage-11, sof-top-19
+and own-13) unless the row names another run. Slack is the sign-off
+command's, at the slow corner for setup and the fast one for hold.
 
 | target | specification | measured | run | status |
 |---|---|---|---|---|
-| field interval, 16 codes, four stages | at most 8,680 cycles | 5,888 cycles | sof-top-17 (goal) | met |
-| outline | die at most 1,815,000 um2 (partition) and 9,960,000 um2 (top) | 1,812,912 and 9,953,087 um2 | sof-stage-10, sof-top-17 (goals) | met |
-| setup margin (release 1.1) | at least 0.40 ns at every mode and corner | partition +0.486 ns, top +0.869 ns | sof-stage-10, sof-top-17 (goals) | met |
-| testbench on the RTL and netlists | every run passes | bench 14 of 14 items (partition) and 16 of 16 (top); gate-level simulation 20 of 20 (partition) and 24 of 24 (top); the simulator's 12 runs with the RTL checkers | sof-stage-10, sof-top-17, own-12 | met |
-| mutants | 85% of 30, 70% of 20 in control | partition 26 of 30 (control 19 of 20), top 26 of 30 (control 18 of 20) | sof-stage-10, sof-top-17 | met |
-| coverage | 90% of lines and branches | partition 99.7% and 99.6%, top 99.1% and 99.1% | sof-stage-10, sof-top-17 | met |
-| clocks 8.0 / 50 / 40 ns, uncertainty 0.25 / 0.05 ns, port delays, slow and fast corners, every mode | slack not negative | partition +0.486 ns setup, +0.088 ns hold; top +0.869 ns setup, +0.122 ns hold, the partitions by their views | sof-stage-10, sof-top-17 | met |
-| flat timing across the hierarchy, on sign-off's extraction | slack not negative, and 0.40 ns of setup at slow | +0.545 ns setup at slow, +0.088 ns hold at fast, every mode (runs/worst_paths.rst) | own-12 | met |
-| partition timing views | bound flat timing within 10 ps at every corner | no arc beyond the bound at slow, typ or fast, mean pessimism under 3 ps; a view 30 ps too fast is refused (runs/timing_model.rst) | own-12 | met |
-| slew, load and fanout limits | Liberty's and the SDC's | 28 of 28 items at each level, worst SRAM output load 9.6 fF in the partition and 11.1 fF at the top | sof-stage-10, sof-top-17 | met |
-| cells | 24,000 a partition and 28,000 in the top, planned | 46,074 placed a partition and 53,791 in the top (about 238,000 in all) | sof-stage-10, sof-top-17 | planned size corrected |
-| die | rectangle at 1.3:1, long side south | 3,597.12 x 2,766.96 um, 1.300 | own-12 | met |
-| utilization | 63% in the partition, 62% in the top | 63.0% and 61.4% at the floorplan; placed, 65.8% in the partition (within the check's 67%) and 62.0% in the top | own-12 | met |
-| plain channels | at most 30 um | 29.76 um across, 26.46 um between rows | own-12 | met |
+| field interval, 16 codes, four stages | at most 8,680 cycles | 5,888 cycles | sof-top-19 (goal) | met |
+| outline | die at most 1,815,000 um2 (partition) and 9,960,000 um2 (top) | 1,812,912 and 9,953,087 um2 | sof-stage-11, sof-top-19 (goals) | met |
+| setup margin (release 1.1) | at least 0.40 ns at every mode and corner | partition +0.486 ns, top +0.869 ns | sof-stage-11, sof-top-19 (goals) | met |
+| testbench on the RTL and netlists | every run passes | bench 14 of 14 items (partition) and 16 of 16 (top); gate-level simulation 20 of 20 (partition) and 24 of 24 (top); the simulator's 12 runs with the RTL checkers | sof-stage-11, sof-top-19, own-13 | met |
+| mutants | 85% of 30, 70% of 20 in control | partition 26 of 30 (control 19 of 20), top 26 of 30 (control 18 of 20) | sof-stage-11, sof-top-19 | met, survivors listed |
+| coverage | 90% of lines and branches | partition 99.7% and 99.6%, top 99.1% and 99.1% | sof-stage-11, sof-top-19 | met |
+| clocks 8.0 / 50 / 40 ns, uncertainty 0.25 / 0.05 ns, port delays, slow and fast corners, every mode | slack not negative | partition +0.486 ns setup, +0.088 ns hold; top +0.869 ns setup, +0.122 ns hold, the partitions by their views | sof-stage-11, sof-top-19 | met |
+| flat timing across the hierarchy, on sign-off's extraction | slack not negative, and 0.40 ns of setup at slow | +0.545 ns setup at slow, +0.088 ns hold at fast, every mode (runs/worst_paths.rst) | own-13 | met |
+| partition timing views | bound flat timing within 10 ps at every corner | 4,852 arcs at each corner, none beyond the bound at slow, typ or fast, mean pessimism under 3 ps; a view 30 ps too fast is refused (runs/timing_model.rst) | own-13, own-12 (refusal) | met |
+| slew, load and fanout limits | Liberty's and the SDC's | 28 of 28 items at each level, worst SRAM output load 9.6 fF in the partition and 11.1 fF at the top | sof-stage-11, sof-top-19 | met |
+| cells | 24,000 a partition and 28,000 in the top, planned | 46,074 placed a partition and 53,791 in the top (about 238,000 in all) | sof-stage-11, sof-top-19 | planned size corrected |
+| die | rectangle at 1.3:1, long side south | 3,597.12 x 2,766.96 um, 1.300 | own-13 | met |
+| utilization | 63% in the partition, 62% in the top | 63.0% and 61.4% at the floorplan; placed, 65.8% in the partition (within the check's 67%) and 62.0% in the top | own-13 | met |
+| plain channels | at most 30 um | 29.76 um across, 26.46 um between rows | own-13 | met |
 | global route of the top | no overflow (design review DR8) | 10 tracks over on 10 edges, each with free tracks; the router leaves no violation | layout-15 | missed, listed |
-| pins and layers | streams south, ring and power control west; partition to TopMetal1, top to TopMetal2 | held by the floorplan check, 22 and 25 items | own-12 | met |
-| feed taps | 6 VDD, 6 VSS, 4 VDD_SW on TopMetal2 | 6, 6 and 4, the switched ones over u_stage3 and u_stage4 | own-12 | met |
-| supplies hooked | every supply pin on its net, each net in one piece | grid check passes at both levels; every rail one piece from its taps | sof-stage-10, sof-top-17, own-12 | met |
-| static IR drop | within 2% per rail at 1.25 times full load (1.0% top, 0.6% partition at the workload) | partition 0.081%; top VSS 0.71%, VDD 0.41%, VDD_SW 0.32% (release 1.0: 0.71%, 0.39%, 0.32%) | sof-stage-10, sof-top-18 (limited run) | met, the top's figure not from a sign-off |
-| power | the workload's, within 2% of release 1.0 | partition 61.4 mW (61.3 in release 1.0); the top's total not measured on layout-15, since sof-top-17 left the partitions out | sof-stage-10 | partition met, top open |
-| full scan and clock gating | every flop scanned, gates with test enable | every chain flushed at its stitched length at both levels | own-12 | met |
-| four-state reset check | no control output unknown after reset | 10 control outputs known, RTL and final netlists | own-12 | met |
-| domain-off four-state simulation | no always-on output or ring read-back unknown, two-stage result equal to the model | 5 fields equal to the model, 2,675 ring beats read, none unknown, 9 outputs known in 36,068 cycles | own-12 | met |
-| equivalence | last netlist equal to the RTL | sign-off's equiv passes at both levels | sof-stage-10, sof-top-17 | met |
-| LVS: u_stage1, u_stage2 on VDD, u_stage3, u_stage4 on VDD_SW | as stated | the reference netlist has those connections and the rail check finds them so in the top's GDS; top LVS passes (13 of 13 items) in a limited run, after failing in sof-top-17 for want of the partition's run | own-12, sof-top-17, sof-top-18 | met, not from a sign-off |
-| DRC by the kit's decks, no waiver | no marker | main and extra rules, no marker, in the partition and on clean-5's top; one extra deck of the top on layout-15 was killed for memory | sof-stage-10, sof-top-16, sof-top-17 | open at the top |
-| sign-off in func4, func2 and shift at both levels | SIGNOFF PASS | partition SIGNOFF PASS, and with `--release`; top SIGNOFF FAIL by faults of the run | sof-stage-10, rel-stage-3, sof-top-17 | open at the top |
+| pins and layers | streams south, ring and power control west; partition to TopMetal1, top to TopMetal2 | held by the floorplan check, 22 and 25 items | own-13 | met |
+| feed taps | 6 VDD, 6 VSS, 4 VDD_SW on TopMetal2 | 6, 6 and 4, the switched ones over u_stage3 and u_stage4 | own-13 | met |
+| supplies hooked | every supply pin on its net, each net in one piece | grid check passes at both levels; every rail one piece from its taps | sof-stage-11, sof-top-19, own-13 | met |
+| static IR drop | within 2% per rail at 1.25 times full load (1.0% top, 0.6% partition at the workload) | partition 0.081%; top VSS 0.71%, VDD 0.41%, VDD_SW 0.32% (release 1.0: 0.71%, 0.39%, 0.32%) | sof-stage-11, sof-top-19 | met |
+| power | the workload's, within 2% of release 1.0 | 289.0 mW in all, each partition 61.4 mW (release 1.0: 289.2 and 61.3 mW) | sof-stage-11, sof-top-19 | met |
+| full scan and clock gating | every flop scanned, gates with test enable | every chain flushed at its stitched length at both levels | own-13 | met |
+| four-state reset check | no control output unknown after reset | 10 control outputs known, RTL and final netlists | own-13 | met |
+| domain-off four-state simulation | no always-on output or ring read-back unknown, two-stage result equal to the model | 5 fields equal to the model, 2,675 ring beats read, none unknown, 9 outputs known in 36,068 cycles | own-13 | met |
+| equivalence | last netlist equal to the RTL | sign-off's equiv passes at both levels | sof-stage-11, sof-top-19 | met |
+| LVS: u_stage1, u_stage2 on VDD, u_stage3, u_stage4 on VDD_SW | as stated | top LVS passes (13 of 13 items) with those connections in its power-aware netlist, and the rail check finds them so in the top's GDS | sof-top-19, own-13 | met |
+| DRC by the kit's decks, no waiver | no marker | main and extra rules, no marker, at both levels | sof-stage-11, sof-top-19 | met |
+| sign-off in func4, func2 and shift at both levels | SIGNOFF PASS | SIGNOFF PASS at both levels, and with `--release` | clean-6, rel-stage-4, rel-top-3 | met |
 
 ## Sign-off
 
 Both levels are built by `make` from a clean checkout and judged by the
-sign-off command (`signoff run signoff/NAME.toml --record`). The runs on the
-files of commit 69db162 are the runs of record. The runs before them were made
-on earlier layouts, and their figures are superseded.
+sign-off command (`signoff run signoff/NAME.toml --record`). clean-6 and the
+release runs on commit 261875d are the runs of record. The runs before them
+were made on earlier layouts or in the project's checkout, and their figures
+are superseded.
 
 | level | run | layout | verdict | open items |
 |---|---|---|---|---|
 | both | clean-4 (sof-stage-7, sof-top-15, own-10) | layout-9, layout-14 | SIGNOFF PASS at both levels, own checks pass | superseded by release 1.1 |
 | both | rel-stage-2, rel-top-2 | release 1.0, commit 0076ed7 | SIGNOFF PASS with `--release`, 30 and 31 checks | global route overflow, listed |
 | jd_stage | sof-stage-8 | layout-15 before the clean run | record failed (release 1.0's slack in runs/signoff.csv), every other check passed | recorded by clean-5 |
-| both | clean-5 (sof-stage-9, sof-top-16, own-11) | layout-15 at a81ee83, abstract drawn in full | partition SIGNOFF PASS with every goal; top stopped in the routing check after 28 checks passed | superseded by the runs below |
-| both | sof-stage-10, sof-top-17, own-12 | layout-15 at 69db162 | partition SIGNOFF PASS with every goal; top SIGNOFF FAIL, 27 checks passed, lvs, drc and levels failed by faults of the run; own checks pass | global route overflow, listed |
-| jd_stage | rel-stage-3 | layout-15 at 69db162 | SIGNOFF PASS with `--release`, 30 checks | none |
+| both | clean-5 (sof-stage-9, sof-top-16, own-11) | layout-15 at a81ee83, abstract drawn in full | partition SIGNOFF PASS with every goal; top stopped in the routing check after 28 checks passed | superseded |
+| both | sof-stage-10, sof-top-17, own-12 | layout-15 at 69db162, project's checkout | partition SIGNOFF PASS with every goal; top SIGNOFF FAIL, 27 checks passed, lvs, drc and levels failed by faults of the run; own checks pass | superseded by clean-6 |
+| jd_stage | rel-stage-3 | layout-15 at 69db162 | SIGNOFF PASS with `--release`, 30 checks | superseded by rel-stage-4 |
+| jd_top | sof-top-18 | layout-15 at 69db162 | lvs, power and ir pass in a limited run; stopped in drc by the end of the session | superseded by clean-6 |
+| both | clean-6 (sof-stage-11, sof-top-19, own-13) | layout-15, release 1.1, commit 261875d | SIGNOFF PASS at both levels with every goal, 29 and 30 checks, own checks pass | global route overflow, listed |
+| both | rel-stage-4, rel-top-3 | release 1.1, commit 261875d | SIGNOFF PASS with `--release`, 30 and 31 checks | global route overflow, listed |
 
 Earlier runs, from the first layouts to release 1.0, are listed in
 `runs/index.rst` and recorded in `runs/signoff_runs.rst`.
