@@ -117,6 +117,8 @@ own-13       261875d  both     own checks         +0.545 flat  0       +0.088 - 
 rel-stage-4  261875d  jd_stage release, PASS      +0.486 s/o   0       +0.088 -            0            release 1.1, 30 checks     release.rst
 rel-top-3    261875d  jd_top   release, PASS      +0.869 s/o   0       +0.122 -            0            release 1.1, 31 checks     release.rst
 ci-15        261875d  both     CI from a clone    -            -       -      -            -            -                          (28 passed, 0 failed)
+rel-stage-5  f577b77  jd_stage release, PASS      +0.486 s/o   0       +0.088 -            0            clean-6 build, 30 checks   release.rst
+rel-top-4    f577b77  jd_top   release, PASS      +0.869 s/o   0       +0.122 -            0            clean-6 build, 31 checks   release.rst
 ============ ======== ======== ================== ============ ======= ====== ============ ============ ========================== =======================
 
 RTL freeze: the RTL is frozen at commit e2c4b37, the last commit that

@@ -55,7 +55,21 @@ sof-top-19 at 4 threads, and rel-top-3 after both, at 8::
                   SIGNOFF PASS jd_top: 31 passed; not applicable: frozen, rebuilt, faults
 
 As on every release of over 10,000 cells, both left the kit's extra DRC
-rules out, which clean-6 ran. CI from a fresh clone of commit 261875d
+rules out, which clean-6 ran.
+
+The record check of rel-stage-4 and rel-top-3 compared with
+``runs/signoff.csv`` as clean-6 had just written it in the clone. Commit
+261875d itself holds release 1.0's figures of the top in that file, since no
+passing top run had recorded new ones when it was made, so a release run on
+a fresh checkout of 261875d that does not first run ``make signoff`` fails
+the top's record check. Commit f577b77 commits clean-6's figures and changes
+nothing else that a run reads. The release runs on f577b77, in the same
+clone on clean-6's build, passed as well::
+
+    rel-stage-5   PASS  record       16 of 16 items passed, 0 s
+                  SIGNOFF PASS jd_stage: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    rel-top-4     PASS  record       16 of 16 items passed, 0 s
+                  SIGNOFF PASS jd_top: 31 passed; not applicable: frozen, rebuilt, faults CI from a fresh clone of commit 261875d
 (ci-15) closed with "28 passed, 0 failed, 0 failed as listed in signoff/pending".
 
 What came before clean-6 on the same files. sof-stage-10 and rel-stage-3

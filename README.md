@@ -66,6 +66,10 @@ extra DRC rules included), with every goal met, and every own check passed
 (30 checks) and rel-top-3 (31 checks), each with its figures within
 2% of clean-6's. CI from a fresh clone of commit 261875d closed with "28
 passed, 0 failed, 0 failed as listed in signoff/pending" (ci-15).
+The release runs' record check compared with `runs/signoff.csv` as clean-6
+wrote it; commit 261875d still holds release 1.0's top figures there, and
+commit f577b77 commits clean-6's. The release runs on f577b77 (rel-stage-5,
+rel-top-4, on clean-6's build) passed too.
 Both layouts of clean-6 equal those of the runs in the project's checkout
 (sof-stage-10, sof-top-17) byte for byte in their DEF. The records are in
 `runs/release.rst`.
@@ -81,6 +85,8 @@ Not signed off, or standing as a listed miss:
   rules; the full runs of clean-6 ran them at both levels with no marker;
 - four mutants survive at each level (26 of 30 caught, above the 85% limit);
   the testbench is locked as released in 1.0, so no test was added for them;
+- a `--release` run on a fresh checkout of 261875d alone fails the top's
+  record check, as above; on f577b77 it passes;
 - LANES = 2 is not offered, since the overlap of a field's last and first
   passes is not built.
 
@@ -140,6 +146,7 @@ are superseded.
 | jd_top | sof-top-18 | layout-15 at 69db162 | lvs, power and ir pass in a limited run; stopped in drc by the end of the session | superseded by clean-6 |
 | both | clean-6 (sof-stage-11, sof-top-19, own-13) | layout-15, release 1.1, commit 261875d | SIGNOFF PASS at both levels with every goal, 29 and 30 checks, own checks pass | global route overflow, listed |
 | both | rel-stage-4, rel-top-3 | release 1.1, commit 261875d | SIGNOFF PASS with `--release`, 30 and 31 checks | global route overflow, listed |
+| both | rel-stage-5, rel-top-4 | commit f577b77, clean-6's build | SIGNOFF PASS with `--release`, 30 and 31 checks, record on the committed figures | global route overflow, listed |
 
 Earlier runs, from the first layouts to release 1.0, are listed in
 `runs/index.rst` and recorded in `runs/signoff_runs.rst`.
