@@ -69,8 +69,9 @@ clone on clean-6's build, passed as well::
     rel-stage-5   PASS  record       16 of 16 items passed, 0 s
                   SIGNOFF PASS jd_stage: 30 passed; not applicable: frozen, rebuilt, levels, faults
     rel-top-4     PASS  record       16 of 16 items passed, 0 s
-                  SIGNOFF PASS jd_top: 31 passed; not applicable: frozen, rebuilt, faults CI from a fresh clone of commit 261875d
-(ci-15) closed with "28 passed, 0 failed, 0 failed as listed in signoff/pending".
+                  SIGNOFF PASS jd_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+CI from a fresh clone of commit 261875d (ci-15) closed with "28 passed, 0 failed, 0 failed as listed in signoff/pending".
 
 What came before clean-6 on the same files. sof-stage-10 and rel-stage-3
 passed in the project's checkout. The top's run there, sof-top-17, passed
