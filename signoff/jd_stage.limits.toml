@@ -39,3 +39,14 @@ max = 1815000
 [[goal]]
 figure = "setup_slack_ns"
 min = 0.40
+
+# release 1.2: placed standard-cell area at the specification's 63% of the free rows
+# (release 1.1: 859,253 um2, 65.8% placed), with the outline unchanged
+[[goal]]
+figure = "cell_area_um2"
+max = 823000
+
+# release 1.2: power on the workload of release 1.1 (61.4 mW), about a tenth less
+[[goal]]
+figure = "power_mw"
+max = 55.0

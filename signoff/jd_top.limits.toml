@@ -92,3 +92,9 @@ max = 9960000
 [[goal]]
 figure = "setup_slack_ns"
 min = 0.40
+
+# release 1.2: power on the workload of release 1.1 (289.0 mW, four partitions included),
+# about a tenth less
+[[goal]]
+figure = "power_mw"
+max = 260.0
