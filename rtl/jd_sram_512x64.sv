@@ -1,5 +1,6 @@
 module jd_sram_512x64 (
   input  logic             clk,
+  input  logic             scan_en,
   input  logic             enable,
   input  logic             write,
   input  logic [8:0]      address,
@@ -31,8 +32,23 @@ module jd_sram_512x64 (
     .A_BIST_BM   ('0)
   );
 
-  // capture at the macro pins; the read is 6.7 ns at the slow corner
+  // capture at the macro pins, on the cycle after a read only; the read is
+  // 6.7 ns at the slow corner
+  logic read_issued;
+  logic capture_clk;
+
   always_ff @(posedge clk) begin
+    read_issued <= enable && !write;
+  end
+
+  jd_clock_gate u_capture_gate (
+    .clk         (clk),
+    .enable      (read_issued),
+    .test_enable (scan_en),
+    .gated_clk   (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk) begin
     read_data <= macro_dout;
   end
 

@@ -77,6 +77,7 @@ module jd_stage #(
 
   jd_sram_512x64 u_bank0 (
     .clk        (clk),
+    .scan_en    (scan_en),
     .enable     (bank_enable[0]),
     .write      (bank_write[0]),
     .address    (bank_address[0]),
@@ -87,6 +88,7 @@ module jd_stage #(
 
   jd_sram_512x64 u_bank1 (
     .clk        (clk),
+    .scan_en    (scan_en),
     .enable     (bank_enable[1]),
     .write      (bank_write[1]),
     .address    (bank_address[1]),
@@ -97,6 +99,7 @@ module jd_stage #(
 
   jd_sram_256x64 u_resp0 (
     .clk        (clk),
+    .scan_en    (scan_en),
     .enable     (response_enable[0]),
     .write      (response_write[0]),
     .address    (response_address[0]),
@@ -107,6 +110,7 @@ module jd_stage #(
 
   jd_sram_256x64 u_resp1 (
     .clk        (clk),
+    .scan_en    (scan_en),
     .enable     (response_enable[1]),
     .write      (response_write[1]),
     .address    (response_address[1]),
@@ -264,6 +268,7 @@ module jd_stage #(
     .consume_decision (pass_start_c1),
     .consume_soft     (pass_start_c6),
     .rotate           (step_valid[2] && (PARTS == 1 || step_part[2])),
+    .ring_code        (step_code[2]),
     .decision         (decision),
     .soft_code        (step_code[7]),
     .soft_previous    (soft_previous)
@@ -325,6 +330,8 @@ module jd_stage #(
     .add        (step_valid[6] && step_pass[6] != 5'd0),
     .last_part  (PARTS == 1 || step_part[6]),
     .fresh      (step_pair[6] == 4'd0),
+    .code       (step_code[6]),
+    .total_code (step_code[7]),
     .total_real (total_real),
     .total_imag (total_imag)
   );
@@ -457,6 +464,7 @@ module jd_stage #(
     jd_stage_bank_port u_port (
       .clk               (clk),
       .reset_n           (core_reset_n),
+      .scan_en           (scan_en),
       .engine_valid      ((chip_read_valid && chip_read_parity == 1'(bank)) || (update_valid && update_parity == 1'(bank))),
       .engine_write      (update_valid && update_write),
       .engine_address    (chip_read_valid ? chip_read_address : update_address),
@@ -486,6 +494,7 @@ module jd_stage #(
     jd_stage_response_port u_port (
       .clk          (clk),
       .reset_n      (core_reset_n),
+      .scan_en      (scan_en),
       .engine_valid (engine_response_valid && engine_response_select == 1'(half)),
       .engine_row   (engine_response_row),
       .input_valid  (input_response_valid && input_response_select == 1'(half)),

@@ -1,6 +1,7 @@
 module jd_stage_bank_port (
   input  logic        clk,
   input  logic        reset_n,
+  input  logic        scan_en,
 
   input  logic        engine_valid,
   input  logic        engine_write,
@@ -47,19 +48,44 @@ module jd_stage_bank_port (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // address and data load only on a request
+  logic address_clk;
+  logic data_clk;
+
+  jd_clock_gate u_address_gate (
+    .clk         (clk),
+    .enable      (engine_valid || statistic_valid || decision_valid || output_valid || input_valid),
+    .test_enable (scan_en),
+    .gated_clk   (address_clk)
+  );
+
+  jd_clock_gate u_data_gate (
+    .clk         (clk),
+    .enable      (engine_valid || statistic_valid || input_grant),
+    .test_enable (scan_en),
+    .gated_clk   (data_clk)
+  );
+
+  always_ff @(posedge address_clk) begin
     if (engine_valid) begin
       address <= engine_address;
-      write_data <= engine_data;
     end else if (statistic_valid) begin
       address <= statistic_address;
-      write_data <= statistic_data;
     end else if (decision_valid) begin
       address <= decision_address;
     end else if (output_valid) begin
       address <= output_address;
-    end else if (input_valid) begin
+    end else begin
       address <= input_address;
+    end
+  end
+
+  always_ff @(posedge data_clk) begin
+    if (engine_valid) begin
+      write_data <= engine_data;
+    end else if (statistic_valid) begin
+      write_data <= statistic_data;
+    end else begin
       write_data <= input_data;
     end
   end

@@ -25,6 +25,7 @@ module jd_stage_decision (
   input  logic             consume_soft,
 
   input  logic             rotate,
+  input  logic [3:0]       ring_code,
   output logic [17:0]      decision,
 
   input  logic [3:0]       soft_code,
@@ -141,29 +142,67 @@ module jd_stage_decision (
   assign active_mask = header[arrive_parity][47:32];
   assign weights = header[arrive_parity][31:0];
 
-  always_ff @(posedge clk) begin
-    if (arrive) begin
-      upstream_real <= statistic[15:0];
-      upstream_imag <= statistic[31:16];
-      upstream_soft <= statistic[47:32];
-      code_gain <= gain[arrive_parity];
-      case (stage_id)
-        3'd2: weight <= weights[15:8];
-        3'd3: weight <= weights[23:16];
-        3'd4: weight <= weights[31:24];
-        default: weight <= weights[7:0];
-      endcase
-      active <= active_mask[arrive_code];
-    end
+  // each register group below loads only on its step
+  logic arrive_clk;
+  logic scale_clk;
+  logic held_clk;
+  logic real_clk;
+  logic imag_clk;
+
+  jd_clock_gate u_arrive_gate (
+    .clk         (clk),
+    .enable      (arrive),
+    .test_enable (scan_en),
+    .gated_clk   (arrive_clk)
+  );
+
+  jd_clock_gate u_scale_gate (
+    .clk         (clk),
+    .enable      (step[0]),
+    .test_enable (scan_en),
+    .gated_clk   (scale_clk)
+  );
+
+  jd_clock_gate u_held_gate (
+    .clk         (clk),
+    .enable      (step[1]),
+    .test_enable (scan_en),
+    .gated_clk   (held_clk)
+  );
+
+  jd_clock_gate u_real_gate (
+    .clk         (clk),
+    .enable      (step[2]),
+    .test_enable (scan_en),
+    .gated_clk   (real_clk)
+  );
+
+  jd_clock_gate u_imag_gate (
+    .clk         (clk),
+    .enable      (step[3]),
+    .test_enable (scan_en),
+    .gated_clk   (imag_clk)
+  );
+
+  always_ff @(posedge arrive_clk) begin
+    upstream_real <= statistic[15:0];
+    upstream_imag <= statistic[31:16];
+    upstream_soft <= statistic[47:32];
+    code_gain <= gain[arrive_parity];
+    case (stage_id)
+      3'd2: weight <= weights[15:8];
+      3'd3: weight <= weights[23:16];
+      3'd4: weight <= weights[31:24];
+      default: weight <= weights[7:0];
+    endcase
+    active <= active_mask[arrive_code];
   end
 
   // s0: w*g
   logic [23:0] scale;
 
-  always_ff @(posedge clk) begin
-    if (step[0]) begin
-      scale <= 24'(weight) * 24'(code_gain);
-    end
+  always_ff @(posedge scale_clk) begin
+    scale <= 24'(weight) * 24'(code_gain);
   end
 
   // the next code arrives two cycles later, so keep what the later steps need
@@ -172,15 +211,14 @@ module jd_stage_decision (
   logic [15:0]        change_soft;
   logic               held_active;
 
-  always_ff @(posedge clk) begin
-    if (step[1]) begin
-      held_imag <= upstream_imag;
-      held_soft <= upstream_soft;
-      held_active <= active;
-    end
-    if (step[3]) begin
-      change_soft <= held_soft;
-    end
+  always_ff @(posedge held_clk) begin
+    held_imag <= upstream_imag;
+    held_soft <= upstream_soft;
+    held_active <= active;
+  end
+
+  always_ff @(posedge imag_clk) begin
+    change_soft <= held_soft;
   end
 
   // s1, s2: w*g*z for I then Q, in two halves of z
@@ -215,13 +253,12 @@ module jd_stage_decision (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (step[2]) begin
-      soft_real <= clipped;
-    end
-    if (step[3]) begin
-      soft_imag <= clipped;
-    end
+  always_ff @(posedge real_clk) begin
+    soft_real <= clipped;
+  end
+
+  always_ff @(posedge imag_clk) begin
+    soft_imag <= clipped;
   end
 
   // s4: decision change, shifted into the next set in code order
@@ -251,25 +288,35 @@ module jd_stage_decision (
     soft_next[15] <= {soft_imag, soft_real};
   end
 
-  // c1 of a pass loads the decision changes, c2 steps the ring by code
-  logic        ring_clk;
-  logic [17:0] decision_ring [16];
+  // c1 of a pass loads the decision changes, and c2 steps the ring of code k
+  // mod 4, so that only a quarter of the changes move each step
+  localparam int RINGS = 4;
+  localparam int DEPTH = 16 / RINGS;
 
-  jd_clock_gate u_ring_gate (
-    .clk         (clk),
-    .enable      (consume_decision || rotate),
-    .test_enable (scan_en),
-    .gated_clk   (ring_clk)
-  );
+  logic [17:0] ring_head [RINGS];
 
-  always_ff @(posedge ring_clk) begin
-    for (int index = 0; index < 16; index++) begin
-      decision_ring[index] <= consume_decision ? decision_next[index] : decision_ring[(index + 1) % 16];
+  for (genvar ring = 0; ring < RINGS; ring++) begin : g_ring
+    logic        ring_clk;
+    logic [17:0] entry [DEPTH];
+
+    jd_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (consume_decision || (rotate && ring_code[1:0] == 2'(ring))),
+      .test_enable (scan_en),
+      .gated_clk   (ring_clk)
+    );
+
+    always_ff @(posedge ring_clk) begin
+      for (int index = 0; index < DEPTH; index++) begin
+        entry[index] <= consume_decision ? decision_next[RINGS * index + ring] : entry[(index + 1) % DEPTH];
+      end
     end
+
+    assign ring_head[ring] = entry[0];
   end
 
   always_ff @(posedge clk) begin
-    decision <= decision_ring[0];
+    decision <= ring_head[ring_code[1:0]];
   end
 
   // c6 of a pass, after the last statistic of the pass before has read its decision

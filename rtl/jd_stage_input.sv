@@ -200,10 +200,22 @@ module jd_stage_input (
   assign field_start[1] = take_header && data[52];
 
   // header of each parity
-  always_ff @(posedge clk) begin
-    if (take_header) begin
-      header[data[52]] <= data[52:0];
+  for (genvar parity = 0; parity < 2; parity++) begin : g_header
+    logic        header_clk;
+    logic [52:0] stored;
+
+    jd_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (take_header && data[52] == 1'(parity)),
+      .test_enable (scan_en),
+      .gated_clk   (header_clk)
+    );
+
+    always_ff @(posedge header_clk) begin
+      stored <= data[52:0];
     end
+
+    assign header[parity] = stored;
   end
 
   // gains and energies of each parity as rings: the link fills them in code order,

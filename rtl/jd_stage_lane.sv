@@ -73,11 +73,18 @@ module jd_stage_lane #(
     logic signed [20:0] sum_real;
     logic signed [20:0] sum_imag;
 
-    always_ff @(posedge lane_clk) begin
-      if (accumulate && part == 1'(index)) begin
-        sum_real <= (fresh ? 21'sd0 : sum_real) + 21'(regen_real);
-        sum_imag <= (fresh ? 21'sd0 : sum_imag) + 21'(regen_imag);
-      end
+    logic sum_clk;
+
+    jd_clock_gate u_sum_gate (
+      .clk         (clk),
+      .enable      (accumulate && part == 1'(index)),
+      .test_enable (scan_en),
+      .gated_clk   (sum_clk)
+    );
+
+    always_ff @(posedge sum_clk) begin
+      sum_real <= (fresh ? 21'sd0 : sum_real) + 21'(regen_real);
+      sum_imag <= (fresh ? 21'sd0 : sum_imag) + 21'(regen_imag);
     end
 
     assign regeneration[index] = {sum_imag, sum_real};

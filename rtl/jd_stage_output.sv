@@ -323,10 +323,17 @@ module jd_stage_output (
   assign offered = spare_valid || pop;
   assign output_load = dn_ready || !dn_valid;
 
-  always_ff @(posedge clk) begin
-    if (pop) begin
-      spare <= head[66:0];
-    end
+  logic spare_clk;
+
+  jd_clock_gate u_spare_gate (
+    .clk         (clk),
+    .enable      (pop),
+    .test_enable (scan_en),
+    .gated_clk   (spare_clk)
+  );
+
+  always_ff @(posedge spare_clk) begin
+    spare <= head[66:0];
   end
 
   always_ff @(posedge clk or negedge reset_n) begin

@@ -1,6 +1,7 @@
 module jd_stage_response_port (
   input  logic        clk,
   input  logic        reset_n,
+  input  logic        scan_en,
 
   input  logic        engine_valid,
   input  logic [7:0]  engine_row,
@@ -34,15 +35,36 @@ module jd_stage_response_port (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // address and data load only on a request
+  logic address_clk;
+  logic data_clk;
+
+  jd_clock_gate u_address_gate (
+    .clk         (clk),
+    .enable      (engine_valid || input_valid || output_valid),
+    .test_enable (scan_en),
+    .gated_clk   (address_clk)
+  );
+
+  jd_clock_gate u_data_gate (
+    .clk         (clk),
+    .enable      (input_grant),
+    .test_enable (scan_en),
+    .gated_clk   (data_clk)
+  );
+
+  always_ff @(posedge address_clk) begin
     if (engine_valid) begin
       address <= engine_row;
     end else if (input_valid) begin
       address <= input_row;
-      write_data <= input_data;
-    end else if (output_valid) begin
+    end else begin
       address <= output_row;
     end
+  end
+
+  always_ff @(posedge data_clk) begin
+    write_data <= input_data;
   end
 
 endmodule

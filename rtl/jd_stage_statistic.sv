@@ -50,7 +50,25 @@ module jd_stage_statistic (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // the capture and sum registers load only behind a valid entry
+  logic captured_clk;
+  logic summed_clk;
+
+  jd_clock_gate u_captured_gate (
+    .clk         (clk),
+    .enable      (entry_valid),
+    .test_enable (scan_en),
+    .gated_clk   (captured_clk)
+  );
+
+  jd_clock_gate u_summed_gate (
+    .clk         (clk),
+    .enable      (captured_valid),
+    .test_enable (scan_en),
+    .gated_clk   (summed_clk)
+  );
+
+  always_ff @(posedge captured_clk) begin
     captured_parity <= entry_parity;
     captured_address <= {2'b11, window, entry_code};
     captured_total_real <= total_real;
@@ -81,7 +99,7 @@ module jd_stage_statistic (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge summed_clk) begin
     summed_parity <= captured_parity;
     summed_address <= captured_address;
     summed_soft <= captured_soft;

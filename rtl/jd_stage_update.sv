@@ -74,11 +74,18 @@ module jd_stage_update #(
   assign right_shift = 3'd6 - shift[parity];
   assign chip_sums = odd_chip ? {hold[3], hold[1]} : {hold[2], hold[0]};
 
-  always_ff @(posedge clk) begin
-    if (update[6] || second_chip[7]) begin
-      for (int part = 0; part < 4; part++) begin
-        difference[part] <= 21'(signed'(residual[16*part +: 16])) - (signed'(chip_sums[21*part +: 21]) >>> right_shift);
-      end
+  logic difference_clk;
+
+  jd_clock_gate u_difference_gate (
+    .clk         (clk),
+    .enable      (update[6] || second_chip[7]),
+    .test_enable (scan_en),
+    .gated_clk   (difference_clk)
+  );
+
+  always_ff @(posedge difference_clk) begin
+    for (int part = 0; part < 4; part++) begin
+      difference[part] <= 21'(signed'(residual[16*part +: 16])) - (signed'(chip_sums[21*part +: 21]) >>> right_shift);
     end
   end
 

@@ -173,6 +173,7 @@ module jd_top #(
 
   jd_sram_256x32 u_estimates (
     .clk        (clk),
+    .scan_en    (scan_en),
     .enable     (estimate_write | builder_read),
     .write      (estimate_write),
     .address    (estimate_write ? estimate_write_address : builder_address),
@@ -268,6 +269,7 @@ module jd_top #(
   jd_top_link_out u_link_out (
     .clk              (clk),
     .rst_n            (core_rst_n),
+    .scan_en          (scan_en),
     .admit            (admit),
     .admit_parity     (admit_parity),
     .admit_four       (four_stage),
@@ -340,6 +342,7 @@ module jd_top #(
 
   jd_sram_512x64 u_input0 (
     .clk        (clk),
+    .scan_en    (scan_en),
     .enable     (sample_write[0] | (stage0_bank_read & ~field_parity)),
     .write      (sample_write[0]),
     .address    (sample_write[0] ? sample_address : stage0_bank_address),
@@ -350,6 +353,7 @@ module jd_top #(
 
   jd_sram_512x64 u_input1 (
     .clk        (clk),
+    .scan_en    (scan_en),
     .enable     (sample_write[1] | (stage0_bank_read & field_parity)),
     .write      (sample_write[1]),
     .address    (sample_write[1] ? sample_address : stage0_bank_address),
@@ -375,6 +379,7 @@ module jd_top #(
 
   jd_sram_256x64 u_resp0 (
     .clk        (clk),
+    .scan_en    (scan_en),
     .enable     (response_read[0] | response_write[0]),
     .write      (response_write[0]),
     .address    (response_write[0] ? builder_write_address : response_read_address),
@@ -385,6 +390,7 @@ module jd_top #(
 
   jd_sram_256x64 u_resp1 (
     .clk        (clk),
+    .scan_en    (scan_en),
     .enable     (response_read[1] | response_write[1]),
     .write      (response_write[1]),
     .address    (response_write[1] ? builder_write_address : response_read_address),
@@ -688,6 +694,7 @@ module jd_top #(
   jd_top_output u_output (
     .clk             (clk),
     .rst_n           (core_rst_n),
+    .scan_en         (scan_en),
     .tap_valid       (tap_valid),
     .tap_last        (tap_last),
     .tap_data        (tap_data),
@@ -711,6 +718,7 @@ module jd_top #(
 
   jd_sram_256x64 u_output0 (
     .clk        (clk),
+    .scan_en    (scan_en),
     .enable     (output_enable[0]),
     .write      (output_write[0]),
     .address    (output_write[0] ? output_write_address : output_read_address),
@@ -721,6 +729,7 @@ module jd_top #(
 
   jd_sram_256x64 u_output1 (
     .clk        (clk),
+    .scan_en    (scan_en),
     .enable     (output_enable[1]),
     .write      (output_write[1]),
     .address    (output_write[1] ? output_write_address : output_read_address),

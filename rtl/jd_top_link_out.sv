@@ -1,6 +1,7 @@
 module jd_top_link_out (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        admit,
   input  logic        admit_parity,
@@ -283,6 +284,7 @@ module jd_top_link_out (
   ) u_fifo (
     .clk        (clk),
     .rst_n      (rst_n),
+    .scan_en    (scan_en),
     .push       (fifo_push),
     .push_data  (fifo_in),
     .pop        (up_valid && up_ready),

@@ -193,20 +193,48 @@ module jd_top_matched_filter #(
   logic [47:0] chip_next [4];
   logic [47:0] chip_now [4];
 
-  always_ff @(posedge pipe_clk) begin
-    if (token[1].valid && !token[1].sub) begin
-      if (token[1].flush) begin
-        beta_word <= '0;
-      end else begin
-        beta_word <= token[1].code[0] ? response_data1 : response_data0;
-      end
+  // operand registers, each behind a gate of its own load
+  logic       beta_clk;
+  logic       now_clk;
+  logic [3:0] next_clk;
+
+  jd_clock_gate u_beta_gate (
+    .clk         (clk),
+    .enable      (pipe_active && token[1].valid && !token[1].sub),
+    .test_enable (scan_en),
+    .gated_clk   (beta_clk)
+  );
+
+  jd_clock_gate u_now_gate (
+    .clk         (clk),
+    .enable      (pipe_active && token[1].valid && token[1].code == 4'd0 && !token[1].sub),
+    .test_enable (scan_en),
+    .gated_clk   (now_clk)
+  );
+
+  always_ff @(posedge beta_clk) begin
+    beta_word <= token[1].flush ? '0 : (token[1].code[0] ? response_data1 : response_data0);
+  end
+
+  for (genvar word = 0; word < 4; word++) begin : g_next
+    jd_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (pipe_active && chip_tag[1].valid && chip_tag[1].word == 2'(word)),
+      .test_enable (scan_en),
+      .gated_clk   (next_clk[word])
+    );
+
+    logic [47:0] stored;
+
+    always_ff @(posedge next_clk[word]) begin
+      stored <= chip_tag[1].zero ? 48'd0 : bank_data;
     end
-    if (chip_tag[1].valid) begin
-      chip_next[chip_tag[1].word] <= chip_tag[1].zero ? 48'd0 : bank_data;
-    end
-    if (token[1].valid && (token[1].code == 4'd0) && !token[1].sub) begin
-      chip_now <= chip_next;
-    end
+
+    assign chip_next[word] = stored;
+  end
+
+  always_ff @(posedge now_clk) begin
+    chip_now <= chip_next;
   end
 
   // lane products: lane l takes value l + LANES * sub of the word, for windows n and n+1

@@ -1,6 +1,7 @@
 module jd_top_output (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        tap_valid,
   input  logic        tap_last,
@@ -179,6 +180,7 @@ module jd_top_output (
   ) u_fifo (
     .clk        (clk),
     .rst_n      (rst_n),
+    .scan_en    (scan_en),
     .push       (read_delay[1]),
     .push_data  (fifo_in),
     .pop        (moved),

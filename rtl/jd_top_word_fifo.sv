@@ -4,6 +4,7 @@ module jd_top_word_fifo #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
 
   input  logic             push,
   input  logic [WIDTH-1:0] push_data,
@@ -41,12 +42,22 @@ module jd_top_word_fifo #(
   endfunction
 
   // a pushed word is written at the ring's tail even when it goes straight to the head
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < RING; i++) begin
-      if (push && (write_pointer == POINTER_WIDTH'(i))) begin
-        ring[i] <= push_data;
-      end
+  for (genvar entry = 0; entry < RING; entry++) begin : g_entry
+    logic             entry_clk;
+    logic [WIDTH-1:0] stored;
+
+    jd_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (push && write_pointer == POINTER_WIDTH'(entry)),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      stored <= push_data;
     end
+
+    assign ring[entry] = stored;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
