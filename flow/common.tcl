@@ -164,6 +164,9 @@ proc set_wire_values {} {
 set limit_margin 15
 set setup_margin [expr {$level eq "jd_top" ? 0.5 : 0.6}]
 
+# Hold into the SRAMs' address and data pins needs a margin of 0.1 ns.
+set hold_margin 0.1
+
 # half-perimeter of a net's pins
 proc net_span {net} {
   set x0 inf
@@ -375,6 +378,110 @@ proc place_capture_flops {} {
     }
   }
   puts "$moved capture flops set under their SRAM pins"
+}
+
+# The repair gives each constant SRAM pin a tie cell of its own, 826 in the
+# partition. The data, mask and address pins of the self-test port, which its
+# enable shuts off, and the write mask, which is all ones, share one tie per 8
+# pins within 50 um of one edge. The ties are marked so that later repairs keep
+# them, and the self-test enable and clock keep ties of their own.
+proc share_block_ties {pattern {span 50.0}} {
+  set block [ord::get_db_block]
+  set ties {}
+  set edges {}
+  foreach tie [$block getInsts] {
+    set master [$tie getMaster]
+    if {![string match sg13g2_tie* [$master getName]]} {
+      continue
+    }
+    lappend ties $tie
+    foreach iterm [$tie getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      # block pins by tie kind, macro and edge, with their place along the edge
+      foreach load [[$iterm getNet] getITerms] {
+        set macro [$load getInst]
+        if {![$load isInputSignal] || ![[$macro getMaster] isBlock] ||
+            ![regexp $pattern [[$load getMTerm] getName]]} {
+          continue
+        }
+        set box [$macro getBBox]
+        set pin [$load getBBox]
+        set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+        set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+        set gaps [list south [expr {$y - [$box yMin]}] north [expr {[$box yMax] - $y}] \
+          west [expr {$x - [$box xMin]}] east [expr {[$box xMax] - $x}]]
+        set edge [lindex [lsort -stride 2 -index 1 -integer $gaps] 0]
+        set along [expr {$edge eq "south" || $edge eq "north" ? $x : $y}]
+        dict lappend edges [list [$master getName] [$macro getName] $edge] [list $along $x $y $load]
+      }
+    }
+  }
+  set added 0
+  set served 0
+  dict for {key pins} $edges {
+    lassign $key master_name macro_name edge
+    set master [[ord::get_db] findMaster $master_name]
+    set box [[$block findInst $macro_name] getBBox]
+    set groups {}
+    set group {}
+    foreach pin [lsort -integer -index 0 $pins] {
+      if {[llength $group] == 8 || ([llength $group] && [lindex $pin 0] - [lindex $group 0 0] > [dbu $span])} {
+        lappend groups $group
+        set group {}
+      }
+      lappend group $pin
+    }
+    lappend groups $group
+    foreach group $groups {
+      set name [regsub -all {\W} "tie_${macro_name}_${edge}_[lindex $group 0 0]" _]
+      set cell [odb::dbInst_create $block $master $name]
+      set net [odb::dbNet_create $block ${name}_value]
+      foreach iterm [$cell getITerms] {
+        if {[$iterm isOutputSignal]} {
+          $iterm connect $net
+        }
+      }
+      set xs [lmap pin $group {lindex $pin 1}]
+      set ys [lmap pin $group {lindex $pin 2}]
+      set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs] - [$master getWidth] / 2}]
+      set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+      set height [$master getHeight]
+      switch $edge {
+        south { set y [expr {[$box yMin] - 2 * $height}] }
+        north { set y [expr {[$box yMax] + $height}] }
+        west  { set x [expr {[$box xMin] - [$master getWidth] - $height}] }
+        east  { set x [expr {[$box xMax] + $height}] }
+      }
+      $cell setLocation $x $y
+      $cell setPlacementStatus PLACED
+      foreach pin $group {
+        set load [lindex $pin 3]
+        $load disconnect
+        $load connect $net
+      }
+      $cell setDoNotTouch 1
+      $net setDoNotTouch 1
+      incr added
+      incr served [llength $group]
+    }
+  }
+  # ties left without loads go
+  set removed 0
+  foreach tie $ties {
+    foreach iterm [$tie getITerms] {
+      set net [$iterm getNet]
+      if {[$iterm isOutputSignal] && $net ne "NULL" && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+        odb::dbInst_destroy $tie
+        odb::dbNet_destroy $net
+        incr removed
+        break
+      }
+    }
+  }
+  global_connect
+  puts "$added tie cells serve $served block pins, in place of $removed"
 }
 
 proc write_checkpoint {name} {

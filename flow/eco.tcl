@@ -16,7 +16,7 @@ if {[info exists ::env(ROUTED_REPAIR)] && $::env(ROUTED_REPAIR) ne ""} {
   global_route -start_incremental
   repair_design -slew_margin $limit_margin -cap_margin $limit_margin
   repair_timing -setup -setup_margin $setup_margin
-  repair_timing -hold -hold_margin 0.1
+  repair_timing -hold -hold_margin $hold_margin
   detailed_placement
   global_route -end_incremental
   detailed_route -output_drc $reports/5_eco_drc.rpt

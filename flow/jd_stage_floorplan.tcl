@@ -40,31 +40,19 @@ set edge_pitch 0.96
 set side_pitch 0.84
 set pin_end_offset 20.16
 
-# core from the cell area at the target utilization
-# The core grows taller than the macro column, row by row, until four copies
-# with the top's channels and its band of SRAM stacks make a die of 1.3:1.
-set utilization 0.63
+# core
+# The outline was frozen with the RTL, from that netlist's 774,948 um2 of cells
+# with scan flops at 63% and a die of 1.3:1 for four copies with the top's
+# channels and SRAM band. The top is planned around it, so it stays fixed
+# while the logic changes.
+set core_width 1736.64
+set core_height 1009.26
 set area [cell_area]
 set least_width [grid_up [expr {$column_width + [llength $input_pins] * $edge_pitch + $pin_end_offset}] $site_width]
-
-# A band of 610 um holds the top's cells at 62% beside its SRAMs, with the
-# channels kept free of them. A taller band makes the partition wider and the
-# die larger, and leaves the top below its utilization.
-set band_height 610.0
-set top_channel_x [grid_down 30.0 $site_width]
-set top_channel_y [grid_down 30.0 $row_height]
-set aspect 1.3
-set core_height $column_height
-while {1} {
-  set core_width [grid_up [expr {($area / $utilization + $blocked_area) / $core_height}] $site_width]
-  set core_width [expr {max($core_width, $least_width)}]
-  set top_width [expr {2 * ($core_width + 2 * $margin_x) + $top_channel_x + 2 * $margin_x}]
-  set top_height [expr {2 * ($core_height + 2 * $margin_y) + 2 * $top_channel_y + $band_height + 2 * $margin_y}]
-  if {$top_width <= $aspect * $top_height} {
-    break
-  }
-  set core_height [expr {$core_height + $row_height}]
+if {$core_width < $least_width || $core_height < $column_height} {
+  error "the frozen core of $core_width x $core_height um cannot hold the macro column and the pins"
 }
+
 set die_width [expr {$core_width + 2 * $margin_x}]
 set die_height [expr {$core_height + 2 * $margin_y}]
 

@@ -117,24 +117,21 @@ set tallest [expr {max(
   [tier_height $response_tier] + $channel_rows * $row_height + $output_height)
   + $keep_out_south}]
 
-# die at 1.3:1, widened west of the partitions until the band holds the
+# die at 1.3:1, widened west of the partitions so that the band holds the
 # tiers and the top's cells at the target utilization
-# The channels and the north margin are kept out, so the free area is the
-# band's alone.
+# The outline was frozen with the RTL, widened by 33.60 um for that netlist's
+# cells at 62%, and stays fixed while the logic changes. The channels and the
+# north margin are kept out, so the free area is the band's alone.
 set area [cell_area]
 set sram_block [blocked_area [concat $input_tier $estimates $response_tier $output_stack]]
-set core_width [expr {$right_x + $stage_width - $margin_x}]
-set widened 0.0
-while {1} {
-  set die_width [expr {$core_width + 2 * $margin_x}]
-  set core_height [grid_down [expr {$die_width / $aspect - 2 * $margin_y}] $row_height]
-  set band_height [grid_down [expr {$core_height - 2 * $stage_height - 2 * $channel_y}] $row_height]
-  set free_area [expr {$core_width * ($band_height - $stage_keep_out) - $sram_block}]
-  if {$band_height >= $tallest + $stage_keep_out && $area <= $utilization * $free_area} {
-    break
-  }
-  set core_width [expr {$core_width + 10 * $site_width}]
-  set widened [expr {$widened + 10 * $site_width}]
+set widened 33.60
+set core_width [expr {$right_x + $stage_width - $margin_x + $widened}]
+set die_width [expr {$core_width + 2 * $margin_x}]
+set core_height [grid_down [expr {$die_width / $aspect - 2 * $margin_y}] $row_height]
+set band_height [grid_down [expr {$core_height - 2 * $stage_height - 2 * $channel_y}] $row_height]
+set free_area [expr {$core_width * ($band_height - $stage_keep_out) - $sram_block}]
+if {$band_height < $tallest + $stage_keep_out} {
+  error "the band of $band_height um cannot hold the SRAM tiers"
 }
 set die_height [expr {$core_height + 2 * $margin_y}]
 foreach name {left_x right_x hub_west hub_east} {

@@ -11,9 +11,13 @@ if {$level eq "jd_top"} {
 }
 
 # global placement
+# At the top a density of 0.68 left 26 tracks of global-route overflow on 19
+# edges in the band, between the matched filter and u_resp0's read pins, once
+# the top's operand registers had clock gates of their own. At 0.64 the band's
+# cells spread and 10 tracks on 10 edges remain, as in release 1.1.
 switch $level {
   jd_stage { set density 0.70 }
-  jd_top   { set density 0.68 }
+  jd_top   { set density 0.64 }
 }
 # The placer may not buffer or resize here, since the chains are stitched on
 # this netlist and a buffer on a scan port would hide it from the stitching.
@@ -32,6 +36,7 @@ if {[info exists ::env(SCAN_STITCH)] && $::env(SCAN_STITCH) ne ""} {
 
 # Every port that switches gets a buffer of its own, once the chains stand.
 buffer_ports
+share_block_ties {^A_(BIST_DIN|BIST_BM|BIST_ADDR|BM)\[}
 
 # electrical repair and legal placement
 estimate_parasitics -placement

@@ -36,7 +36,7 @@ global_route -congestion_report_file $reports/5_route_congestion.rpt
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin 0.1
+repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental
 repair_antennas -iterations 3

@@ -66,6 +66,65 @@ proc scan_center {box} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
+# the clock gate that drives a pin through buffers and inverters, else the net
+proc scan_clock_branch {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver [$candidate getInst]
+      }
+    }
+    if {$driver eq "" || ![regexp {^sg13g2_(buf|inv)_} [[$driver getMaster] getName]]} {
+      return [expr {$driver eq "" ? [$net getName] : [$driver getName]}]
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return [$net getName]
+}
+
+proc scan_corners {members} {
+  set xs {}
+  set ys {}
+  foreach inst $members {
+    lassign [scan_center [$inst getBBox]] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set x_low [tcl::mathfunc::min {*}$xs]
+  set x_high [tcl::mathfunc::max {*}$xs]
+  set y_low [tcl::mathfunc::min {*}$ys]
+  set y_high [tcl::mathfunc::max {*}$ys]
+  return [list [list $x_low $y_low] [list $x_low $y_high] [list $x_high $y_low] [list $x_high $y_high]]
+}
+
+# flops in the order of a walk from a point to the nearest flop not yet taken
+proc scan_walk {members x y} {
+  set left {}
+  foreach inst $members {
+    lappend left [list $inst {*}[scan_center [$inst getBBox]]]
+  }
+  set ordered {}
+  while {[llength $left]} {
+    set best inf
+    set nearest 0
+    set index 0
+    foreach entry $left {
+      set distance [expr {abs([lindex $entry 1] - $x) + abs([lindex $entry 2] - $y)}]
+      if {$distance < $best} {
+        set best $distance
+        set nearest $index
+      }
+      incr index
+    }
+    lassign [lindex $left $nearest] inst x y
+    lappend ordered $inst
+    set left [lreplace $left $nearest $nearest]
+  }
+  return $ordered
+}
+
 proc stitch_scan_chains {} {
   set db [ord::get_db]
   set block [ord::get_db_block]
@@ -86,8 +145,10 @@ proc stitch_scan_chains {} {
     dict lappend flops $clock $inst
   }
 
-  # The flops of one clock are ordered along a serpentine of bands that starts
-  # at the corner nearest the scan inputs, then cut into that clock's chains.
+  # The flops of one clock are ordered by clock gate, since a hop between
+  # branches of the tree costs hold cells, each branch by a walk to the nearest
+  # flop from the scan inputs or the last branch's end, then cut into that
+  # clock's chains.
   set chains {}
   set chain_clock {}
   dict for {clock indices} $chain_clocks {
@@ -97,47 +158,31 @@ proc stitch_scan_chains {} {
     }
   }
   dict for {clock members} $flops {
-    set xs {}
-    set ys {}
+    set groups {}
     foreach inst $members {
-      lassign [scan_center [$inst getBBox]] x y
-      lappend xs $x
-      lappend ys $y
+      dict lappend groups [scan_clock_branch [$inst findITerm CLK]] $inst
     }
-    set x_low [tcl::mathfunc::min {*}$xs]
-    set x_high [tcl::mathfunc::max {*}$xs]
-    set y_low [tcl::mathfunc::min {*}$ys]
-    set y_high [tcl::mathfunc::max {*}$ys]
-    set width [expr {max(1, $x_high - $x_low)}]
-    set height [expr {max(1, $y_high - $y_low)}]
-    set bands_run_across [expr {$width >= $height}]
-    set across [expr {$bands_run_across ? $height : $width}]
-    set band_pitch [expr {sqrt(2.0 * $width * $height / [llength $members])}]
-    set bands [expr {max(1, int(round($across / $band_pitch)))}]
-
     set first_chain [lindex [dict get $chain_clocks $clock] 0]
     lassign [scan_center [[$block findBTerm "scan_in\[$first_chain\]"] getBBox]] pin_x pin_y
-    set flip_band [expr {$bands_run_across ? $pin_y > ($y_low + $y_high) / 2 : $pin_x > ($x_low + $x_high) / 2}]
-    set flip_run [expr {$bands_run_across ? $pin_x > ($x_low + $x_high) / 2 : $pin_y > ($y_low + $y_high) / 2}]
-
-    set keyed {}
-    foreach inst $members x $xs y $ys {
-      if {$bands_run_across} {
-        set band [expr {min($bands - 1, int(($y - $y_low) * $bands / $height))}]
-        set run $x
-      } else {
-        set band [expr {min($bands - 1, int(($x - $x_low) * $bands / $width))}]
-        set run $y
+    set ordered {}
+    while {[dict size $groups]} {
+      set nearest ""
+      set best inf
+      dict for {branch group} $groups {
+        foreach corner [scan_corners $group] {
+          lassign $corner x y
+          set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+          if {$distance < $best} {
+            set best $distance
+            set nearest $branch
+          }
+        }
       }
-      if {$flip_band} {
-        set band [expr {$bands - 1 - $band}]
-      }
-      if {($band % 2 == 1) != $flip_run} {
-        set run [expr {-$run}]
-      }
-      lappend keyed [list $band $run $inst]
+      set part [scan_walk [dict get $groups $nearest] $pin_x $pin_y]
+      lappend ordered {*}$part
+      lassign [scan_center [[lindex $part end] getBBox]] pin_x pin_y
+      dict unset groups $nearest
     }
-    set ordered [lmap entry [lsort -integer -index 0 [lsort -real -index 1 $keyed]] {lindex $entry 2}]
 
     set indices [dict get $chain_clocks $clock]
     set count [llength $indices]
@@ -203,11 +248,33 @@ proc stitch_scan_chains {} {
         break
       }
     }
-    if {$position < 0} {
-      error "scan: chain $index has no flop with a reset to end on"
-    }
-    if {$position != $last} {
+    if {$position >= 0 && $position != $last} {
       set members [lreplace $members $position $position]
+      lappend members $candidate
+      dict set chains $index $members
+    } elseif {$position < 0} {
+      # a chain of gated branches without resets borrows one from another chain
+      # of its clock, never that chain's last flop
+      set candidate ""
+      dict for {donor donated} $chains {
+        if {$donor == $index || [dict get $chain_clock $donor] ne [dict get $chain_clock $index]} {
+          continue
+        }
+        for {set position [expr {[llength $donated] - 2}]} {$position >= 0} {incr position -1} {
+          set flop [lindex $donated $position]
+          if {[scan_flop_has_reset $flop] && ![regexp {(^|\.)first_stage(\$|$)} [$flop getName]]} {
+            set candidate $flop
+            dict set chains $donor [lreplace $donated $position $position]
+            break
+          }
+        }
+        if {$candidate ne ""} {
+          break
+        }
+      }
+      if {$candidate eq ""} {
+        error "scan: chain $index has no flop with a reset to end on"
+      }
       lappend members $candidate
       dict set chains $index $members
     }
