@@ -189,21 +189,12 @@ module jd_top_builder (
   end
 
   // tap line: zeros follow the 16 taps, so it is empty again after offset 31
-  logic line_clk;
-
-  jd_clock_gate u_line_gate (
-    .clk         (clk),
-    .enable      (work_enable && token[1].valid),
-    .test_enable (scan_en),
-    .gated_clk   (line_clk)
-  );
-
-  always_ff @(posedge line_clk or negedge rst_n) begin
+  always_ff @(posedge work_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int i = 0; i < 16; i++) begin
         line[i] <= '0;
       end
-    end else begin
+    end else if (token[1].valid) begin
       line[0] <= token[1].tap ? estimate_data : 32'd0;
       for (int i = 1; i < 16; i++) begin
         line[i] <= line[i-1];
