@@ -4,11 +4,11 @@ Implementation
 Rybnik-JD is built in two levels. The partition ``jd_stage`` is placed and
 routed once and instanced four times in ``jd_top``, whose own logic and seven
 SRAMs stand in a band along the south edge. The partition routes on Metal1 to
-TopMetal1 and the top on Metal1 to TopMetal2. Every size below is computed by
-the floorplan scripts from the synthesized netlist of each level, so the
-figures follow the RTL. The figures given here come from the netlists of
-36,303 cells (7,827 registers) in the partition and 39,955 cells (9,081
-registers) in the top.
+TopMetal1 and the top on Metal1 to TopMetal2. Both outlines were computed by
+the floorplan scripts from the synthesized netlists at RTL freeze, and are
+fixed since, because the top is planned around the partition and the chip
+around the top. The other sizes below follow the netlist. Sizes that were
+derived from a netlist name it.
 
 Utilization is the area of the standard cells over the core area that the
 macros and their keep-outs leave free. Plain flops are counted at the size of
@@ -29,9 +29,10 @@ signals of one macro 216 horizontal tracks on Metal3 and Metal5 toward the
 logic. The row next to the pins is kept free for pin access, and a keep-out of
 10.08 um separates the east edge of each macro from the logic.
 
-The core is sized from the cell area at 63%. It is then made taller than the
-column, one row at a time, until four partitions with the top's 30 um channels
-and a band of 610 um make a die of 1.3:1. The rows gained are shared out among
+The core was sized from the cell area at 63% of release 1.1's netlist
+(774,948 um2 with scan flops). It was made taller than the column, one row at
+a time, until four partitions with the top's 30 um channels and a band of
+610 um made a die of 1.3:1, and it stays at that size. The rows gained are shared out among
 the four pin channels, because cells north of the column could reach the
 channels only around the macros. The band of 610 um is the one that holds the
 top's cells at 62%. A taller band makes the partition wider and the die larger
@@ -41,12 +42,12 @@ band of 700 um gave the top only 46%.
 ============================================ ======================
 figure                                       value
 ============================================ ======================
-cell area with scan flops                    769,284 um2
-free core area needed at 63%                 1,221,100 um2
+cell area with scan flops, release 1.1       774,948 um2
+free core area                               1,230,123 um2
 macro column with twelve-row channels        808.92 um
 pin channels                                 24 to 25 rows (90.72 to 94.50 um)
-core                                         1,728.96 x 1,001.70 um
-die                                          1,749.12 x 1,024.38 um
+core                                         1,736.64 x 1,009.26 um
+die                                          1,756.80 x 1,031.94 um
 core margin                                  10.08 um (x), 11.34 um (y)
 ============================================ ======================
 
@@ -137,8 +138,8 @@ The hub spans stage 1's ``up_`` pins and stage 4's ``dn_`` pins at the foot of
 the central channel and holds no SRAM. The input tier and the estimates stand
 west of it and the response tier east of it, each at least one plain channel
 away. Where the input tier would reach into the hub, the partitions move east.
-The die widens on the west until the band holds the tiers and the top's cells
-at 62% at most.
+The die was widened on the west until the band held the tiers and the cells
+of release 1.1's top at 62% at most, and keeps that width.
 
 The channels and the north margin are kept out for the top's cells, which a
 full band would otherwise spread there, far from their SRAMs and the hub.
@@ -188,14 +189,14 @@ legalized. The partition's worst SRAM output load is then 9.6 fF.
 ============================================ ======================
 figure                                       value
 ============================================ ======================
-top cell area with scan flops                868,051 um2
-die                                          3,567.36 x 2,740.50 um
-aspect                                       1.302
-band height                                  616.14 um
-west strip                                   19.20 um
-hub                                          1,692.81 to 1,893.75 um
-free band area                               1,410,123 um2
-utilization at the floorplan                 61.6%
+top cell area with scan flops, release 1.1   890,417 um2
+die                                          3,597.12 x 2,766.96 um
+aspect                                       1.300
+band height                                  627.48 um
+west strip                                   33.60 um
+hub                                          1,714.89 to 1,915.83 um
+free band area                               1,449,276 um2
+utilization at the floorplan, release 1.1    61.4%
 ============================================ ======================
 
 The three streams stand on the south edge, each centred under its SRAMs on
@@ -215,6 +216,16 @@ channel, so the tree runs along the band to the channel's foot and up the
 channel, and reaches both rows at the same distance from the channel's middle.
 Within each level the tree is built from sg13g2_buf_2 to sg13g2_buf_16 with at
 most eight sinks in a cluster, because the kit's Liberty allows a fanout of 8.
+A cluster spans up to 60 um at the top. In the partition it spans up to
+100 um at a slew aim of 120 ps, which fills the leaves better: at 60 um and
+the libraries' slew a leaf buffer drove 4.2 registers on average.
+
+Registers that load on an enable stand behind a clock gate of their own
+(``jd_clock_gate``, test enable on scan_en) wherever the enable is decided
+inside the level. Registers whose enable comes straight from a port, such as
+dn_ready into the output flops, keep a multiplexer, so that the port's budget
+is not spent ahead of a gate. Each SRAM wrapper captures read data only on the
+cycle after a read.
 
 The tree builder is given no limit on skew, and it spends skew on the data
 paths as it finds them at placement. In the partition the registers behind
@@ -296,16 +307,16 @@ The limit of 2% per rail at 1.25 times full load is 1.6% at the workload's
 power. It is shared as 0.6% inside the partition and 1.0% at the top, because
 the drops of the two levels add. The sign-off command measures the static
 drop from the workload's power, with each partition at the power of its own
-run (61.45 mW).
+run (45.00 mW in release 1.2).
 
 ======== ======== ======= ====== ============
 level    net      drop    limit  run
 ======== ======== ======= ====== ============
-jd_stage VDD      0.081%  0.6%   sof-stage-11
-jd_stage VSS      0.077%  0.6%   sof-stage-11
-jd_top   VDD      0.41%   1.0%   sof-top-19
-jd_top   VDD_SW   0.32%   1.0%   sof-top-19
-jd_top   VSS      0.71%   1.0%   sof-top-19
+jd_stage VDD      0.061%  0.6%   sof-stage-14
+jd_stage VSS      0.057%  0.6%   sof-stage-14
+jd_top   VDD      0.32%   1.0%   sof-top-21
+jd_top   VDD_SW   0.23%   1.0%   sof-top-21
+jd_top   VSS      0.53%   1.0%   sof-top-21
 ======== ======== ======= ====== ============
 
 With TopMetal2 straps of 5 um, VSS reached 1.0988% at u_stage2, whose only
@@ -346,7 +357,16 @@ buffer or resize, since the scan chains are stitched on its result. Once they
 are, every port that switches gets a buffer. The constraints are read again
 once the clock tree stands, so that the port budgets count from the registers'
 mean clock arrival. Hold is repaired with a margin of 0.1 ns, which the SRAMs'
-address and data pins need.
+address and data pins need. The repair on extracted wires reads nominal
+capacitance, so it aims hold 0.02 ns higher, adds 12% to the capacitance of
+wires near the setup aim, as sign-off's slow corner does, and mends only ends
+that fail: padding every end under the margin took 1,146 cells in release
+1.1 for 55 ends that failed.
+
+The router's repair gives every constant pin of a macro a tie cell of its
+own. The SRAMs' self-test data, mask and address inputs, which their port's
+enable shuts off, and the write mask, which is all ones, share one tie per 8
+pins within 50 um of one edge; the self-test enable and clock keep their own.
 
 The specification asks for 0.40 ns of setup slack beyond the uncertainty at
 every corner. Every setup repair (behind the clock tree, on the global routes

@@ -97,10 +97,10 @@ A TopMetal1 trunk in the east margin, from x 3,589.04 to 3,593.64, joins the
 VDD_SW straps of both switched partitions, so VDD_SW is one net inside the
 block. The chip connects every tap. Sign-off fed the grid at these points
 alone, as ideal supplies, and measured a static drop from the taps to
-the partitions' pins of 0.71% on VSS, 0.39% on VDD and 0.32% on VDD_SW
-against the top's limit of 1.0%. Inside a partition the drop is 0.090%
-against 0.6%. In the workload the block draws 289.2 mW, of which each
-partition takes 61.33 mW, so the switch of VDD_SW carries two partitions. The
+the partitions' pins of 0.53% on VSS, 0.32% on VDD and 0.23% on VDD_SW
+against the top's limit of 1.0%. Inside a partition the drop is 0.061%
+against 0.6%. In the workload the block draws 217.2 mW, of which each
+partition takes 45.00 mW, so the switch of VDD_SW carries two partitions. The
 chip's own drop to the taps adds to these figures.
 
 Clocks
@@ -399,16 +399,16 @@ Known limits
   field takes about 11,900 cycles, more than the 11,574 that nine carriers
   allow, since the overlap of a field's last pass with the next field's first
   pass is not built.
-- The partition's placed utilization is 65.8% against its target of 63%,
-  within the 67% that its floorplan check allows. The top's placed cells fill
-  62.1% of its free rows against 62%.
+- The partition's placed utilization is 64.5% against its target of 63%,
+  within the 67% that its floorplan check allows, and its cell area 826,294
+  um2 against the specification's 823,000 um2. The top's placed cells
+  fill 60.5% of its free rows against 62%.
 - Global routing keeps part of each layer in reserve (65% of Metal2, 50% of
   Metal3, 15% of Metal4 and Metal5, 30% of Metal2 in the top's channels).
   Against those reduced capacities, the global route that the detailed router
-  starts from leaves 10 gcell edges over by 10 tracks in the top, at TopMetal1
-  strap columns in the band and at the partitions' side pins in the central
-  channel, and 39 edges over by 40 tracks in the partition, all with free
-  tracks left. The detailed router leaves no violation at either level.
+  starts from leaves 3 gcell edges over by 3 tracks in the top and 3 over by
+  3 tracks in the partition, all with free tracks left. The detailed router
+  leaves no violation at either level.
 - Some figures rest on estimates. The static drop assumes ideal supplies at
   the taps and each partition at the power of its own run, and the power comes
   from one workload. The Liberty views of both levels leave out path

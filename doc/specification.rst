@@ -372,7 +372,9 @@ Test
 ----
 
 Every flop is a scan flop. Chains are grouped by clock domain and stitched by
-placement at each level: chains 0 to 2 on clk and chain 3 on ring_clk. A
+placement at each level: chains 0 to 2 on clk and chain 3 on ring_clk. Within
+a domain the flops behind one clock gate stay together, since a hop between
+branches of the tree needs hold padding. A
 partition's scan_in pins stand with its ``up_`` pins and its scan_out pins with its
 ``dn_`` pins, so the top's chains run through all four stages in order. At
 the top each chain runs from its scan_in port through u_stage1 to u_stage4,

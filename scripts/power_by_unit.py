@@ -78,12 +78,19 @@ def main():
         match = pattern.match(line)
         if match and match.group(1).endswith(".u_cell.GCLK"):
             toggles[match.group(1).replace("\\", "").removesuffix(".u_cell.GCLK")] = float(match.group(2))
+    # gates of one array, such as FIFO entries, on one line
     edges = 2 * clock_mhz * 1e6
-    print(f"{'gate':56s} {'registers':>9s} {'duty':>6s}")
-    for net, gate in sorted(gate_of_net.items(), key=lambda item: item[1]):
+    groups = defaultdict(list)
+    for net, gate in gate_of_net.items():
         if gate not in toggles:
             sys.exit(f"no activity for gate {gate}")
-        print(f"{gate:56s} {registers[net]:9d} {100 * toggles[gate] / edges:5.1f}%")
+        groups[re.sub(r"\[\d+\]", "[]", gate)].append((registers[net], 100 * toggles[gate] / edges))
+    print(f"{'gate':56s} {'gates':>5s} {'registers':>9s} {'duty':>12s}")
+    for name, members in sorted(groups.items()):
+        duties = [duty for _, duty in members]
+        low, high = min(duties), max(duties)
+        duty = f"{low:.1f}%" if high - low < 0.05 else f"{low:.1f}-{high:.1f}%"
+        print(f"{name:56s} {len(members):5d} {sum(n for n, _ in members):9d} {duty:>12s}")
 
 
 if __name__ == "__main__":
