@@ -119,6 +119,31 @@ rel-top-3    261875d  jd_top   release, PASS      +0.869 s/o   0       +0.122 - 
 ci-15        261875d  both     CI from a clone    -            -       -      -            -            -                          (28 passed, 0 failed)
 rel-stage-5  f577b77  jd_stage release, PASS      +0.486 s/o   0       +0.088 -            0            clean-6 build, 30 checks   release.rst
 rel-top-4    f577b77  jd_top   release, PASS      +0.869 s/o   0       +0.122 -            0            clean-6 build, 31 checks   release.rst
+base-1       b939168  both     make signoff, FAIL -            -       -      -            -            1.1 design, 1.2 limits     power_area.rst
+sof-stage-12 b939168  jd_stage sign-off, FAIL     +0.486 s/o   0       +0.088 -            0            859,253 um2, 61.45 mW      power_area.rst
+sof-top-20   b939168  jd_top   power only         -            -       -      -            -            289.04 mW                  power_area.rst
+area-1       b939168+ jd_stage route, extracted   +0.47        0       +0.09  -            0            859,111 um2, smaller die   power_area.rst
+area-2       b939168+ jd_stage route, extracted   +0.54        0       +0.12  -            0            842,649 um2                power_area.rst
+area-3       b939168+ jd_stage route, extracted   +0.55        0       +0.13  -            0            841,551 um2                power_area.rst
+area-4       b939168+ jd_stage route, extracted   +0.52        0       +0.12  -            0            840,368 um2                power_area.rst
+sof-stage-13 b939168+ jd_stage sign-off, FAIL     +0.502 s/o   0       +0.123 -            0            area-4, 44.81 mW           power_area.rst
+area-5       b939168+ jd_stage route, extracted   +0.51        0       +0.09  -            0            833,231 um2                power_area.rst
+area-6       b939168+ jd_stage route, extracted   +0.16        0       +0.10  -            0            827,216 um2                power_area.rst
+area-7       b939168+ jd_stage route, extracted   +0.47        0       +0.11  -            0            824,173 um2                power_area.rst
+area-8       70b9051  jd_stage route, extracted   +0.56        0       +0.11  3 tracks     0            826,294 um2                power_area.rst
+area-9       70b9051+ jd_stage route, extracted   +0.51        0       +0.11  -            0            826,049 um2                power_area.rst
+area-10      70b9051+ jd_stage route, extracted   +0.55        0       +0.11  -            0            828,413 um2                power_area.rst
+top-1        70b9051  jd_top   route, extracted   +0.89        0       +0.09  26 tracks    0            density 0.68               power_area.rst
+top-2        70b9051  jd_top   global route       +1.18 GR     0       +0.10  10 tracks    -            density 0.64               power_area.rst
+clean-7      70b9051  both     sign-off, stopped  -            -       -      -            -            gatesim failed             power_area.rst
+clean-8      5d3a0f4  both     make signoff, OPEN -            -       -      -            -            release 1.2, clean clone   release.rst
+sof-stage-14 5d3a0f4  jd_stage sign-off, OPEN     +0.511 s/o   0       +0.114 3 tracks     0            826,294 um2, 45.00 mW      release.rst
+sof-top-21   5d3a0f4  jd_top   sign-off, OPEN     +0.860 s/o   0       +0.090 3 tracks     0            971,887 um2, 217.19 mW     release.rst
+own-14       5d3a0f4  both     own checks         +0.751 flat  0       +0.090 -            -            clean-8, views bounded     release.rst
+ci-16        5d3a0f4  both     CI from a clone    -            -       -      -            -            -                          (28 passed, 0 failed)
+rel-make-1   5d3a0f4  both     make, fresh clone  -            -       -      -            -            same DEF as clean-8        release.rst
+rel-stage-6  3d5fb8f  jd_stage release, FAIL      +0.511 s/o   0       +0.114 -            0            listed goal alone          release.rst
+rel-top-5    3d5fb8f  jd_top   release, FAIL      +0.860 s/o   0       +0.090 -            0            listed rows alone          release.rst
 ============ ======== ======== ================== ============ ======= ====== ============ ============ ========================== =======================
 
 RTL freeze: the RTL is frozen at commit e2c4b37, the last commit that

@@ -1,6 +1,77 @@
 Releases
 ========
 
+Release 1.2
+-----------
+
+Release 1.2 is commit 3d5fb8f. Its design files are those of commit 5d3a0f4:
+the RTL's new clock gates, the code and decision rings split by code, the
+SRAM capture after reads, the frozen outlines, scan chains by clock gate,
+the partition's leaf clusters, shared SRAM ties, the top's placement density
+and the routed repair's corner allowance. Commit 3d5fb8f adds the figures that
+clean-8 recorded in ``runs/signoff.csv``, and changes nothing else that make
+or a run reads. ``runs/power_area.rst`` gives the causes, fixes and attempts.
+
+clean-8 is ``make -k -j2 signoff`` from a fresh clone of commit 5d3a0f4 into
+an empty build folder under ``/var/cache``, started at 16:57. It rebuilt both
+levels from synthesis to GDS and the views, ran the sign-off command on the
+partition (sof-stage-14) and then on the top (sof-top-21), both with
+``--record``, and ran every own check (own-14). It ended after 1:37:18
+with exit status 0::
+
+    SIGNOFF OPEN jd_stage (not signed off): 28 passed; open: goals; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF OPEN jd_top (not signed off): 29 passed; open: levels; not applicable: frozen, rebuilt, faults, record
+    flat jd_top func4 slow: setup WNS 0.751 TNS 0.000, hold WNS 0.287 TNS 0.000, unconstrained 0: PASS
+    flat jd_top func4 fast: setup WNS 3.061 TNS 0.000, hold WNS 0.090 TNS 0.000, unconstrained 0: PASS
+    timing model check slow: 4852 arcs compared, 0 beyond the bound, 0 view-only, 8 flat-only, 287 pins not timed: PASS
+    timing model check typ: 4852 arcs compared, 0 beyond the bound, 0 view-only, 8 flat-only, 287 pins not timed: PASS
+    timing model check fast: 4852 arcs compared, 0 beyond the bound, 0 view-only, 8 flat-only, 287 pins not timed: PASS
+
+The open items are the rows of ``tb/pending``::
+
+    OPEN  goals        3 of 4 items passed, 0 s
+            fail cell_area_um2: 8.2629e+05 (at most 8.23e+05) [open: 826,294 um2 against 823,000 after three attempts (runs/power_area.rst); the 7,900 scan flops alone take 501,700 um2]
+    OPEN  levels       0 of 1 items passed, 0 s
+
+Every other goal passed: the partition's power 45.00 mW (at most 55.0), the
+top's 217.19 mW with the partitions (at most 260.0), setup slack +0.511 and
++0.860 ns (at least 0.40), the field interval 5,888 cycles and the outline.
+Both levels ran the kit's main and extra DRC rules with no marker; the
+top's LVS passed 13 of 13 items and its static IR drop was VSS 0.53%, VDD
+0.32% and VDD_SW 0.23% against 1.0%. Mutants: 27 of 30 in the partition and
+26 of 30 at the top. The rtl check passed at both levels; in the partition
+857 of its 24,928 compare points rest on 20,000 random cycles (635 in
+release 1.1). ``runs/signoff.csv`` holds the figures that clean-8
+recorded, and commit 3d5fb8f commits them.
+
+clean-7, the same run on commit 70b9051 before it, stopped after the
+partition's gate-level simulation failed 12 of 20 runs from the third random
+start state, a fault of the builder's tap line gate that the same draw of
+the RTL bench showed too; commit 5d3a0f4 takes that gate out.
+
+The release runs are ``signoff run signoff/NAME.toml --release`` on a fresh
+clone of the project, checked out at 5d3a0f4 and built by ``make`` from an
+empty build folder (rel-make-1, 374 s, exit 0), then moved to commit 3d5fb8f,
+which changes only ``runs/signoff.csv`` and documents, so that ``make``
+ran no synthesis or layout step again, only the copy of the hand-off set. Both its final DEF files equal clean-8's byte for byte.
+rel-stage-6 ran first and rel-top-5 after it::
+
+    rel-stage-6   FAIL  goals        3 of 4 items passed, 0 s
+                  PASS  record       16 of 16 items passed, 0 s
+                  SIGNOFF FAIL jd_stage (not signed off): 29 passed; failed: goals; not applicable: frozen, rebuilt, levels, faults
+    rel-top-5     FAIL  levels       0 of 1 items passed, 0 s
+                  PASS  record       16 of 16 items passed, 0 s
+                  SIGNOFF FAIL jd_top (not signed off): 30 passed; failed: levels; not applicable: frozen, rebuilt, faults
+
+Both fail on the rows of ``tb/pending`` alone, as ``--release`` allows
+nothing open, and their record checks find every figure within 2% of
+clean-8's. The partition's setup and hold slack are +0.511 and
++0.114 ns, the top's +0.860 and +0.090 ns, and the power
+45.00 and 217.19 mW. As on every release of over 10,000 cells,
+both left the kit's extra DRC rules out, which clean-8 ran.
+
+CI from a fresh clone of commit 5d3a0f4 (ci-16) closed with "28 passed, 0 failed, 0 failed as listed in signoff/pending".
+
 Release 1.1
 -----------
 

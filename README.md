@@ -10,6 +10,185 @@ the chip's power controller cuts when a slot carries eight codes or fewer.
 
 ![jd_top routed](runs/jd_top.png)
 
+## Release 1.2
+
+Release 1.2 is commit 3d5fb8f. It recovers area and power in the partition and
+the top at the same outline, field interval and setup margin. Its design
+files are those of commit 5d3a0f4. The two commits after it add the tool
+notes and the figures that clean-8 wrote from a clean clone of 5d3a0f4, and
+make reads neither. Release 1.1 stays buildable from commit 261875d.
+
+What changed from release 1.1, and why (`runs/power_area.rst` gives the
+tables that each change attacks):
+
+- Registers spent 30.2 mW of the partition's 61.4 mW, most of it clocking
+  registers that held their value. The code accumulator's ring of 16 sums
+  (7.1 mW) turned on every step; each code's sum now lives in the ring of
+  its residue mod 4, which turns only on its own codes, and the decision
+  ring likewise. Registers that load on an enable stand behind a
+  `jd_clock_gate` (test enable on scan_en) in place of a hold multiplexer,
+  at both levels, and each SRAM wrapper captures read data only after a
+  read. The partition now has 64 gates over 91.3% of its registers.
+- 2,150 of the partition's 2,380 hold cells sat on scan hops between flops
+  behind different clock gates. The chains now keep each gate's flops
+  together. The repair on extracted wires mends only failing hold ends (it
+  had padded 1,146 cells for 55 of them), and allows for sign-off's corner
+  factors, which its own nominal extraction leaves out.
+- The partition's clock tree fills its leaves (clusters up to 100 um at
+  120 ps), and each SRAM's self-test inputs and write mask share one tie per
+  8 pins in place of one a pin.
+- Both floorplans had sized their cores from the synthesized area, so the
+  recovered area would have shrunk the outline; the outlines now stay as
+  frozen with the RTL. The top places at a density of 0.64, which keeps its
+  band's global-route overflow at or under release 1.1's.
+
+| figure | goal | release 1.1 (base-1, sof-top-20) | release 1.2 (clean-8) |
+|---|---|---|---|
+| partition cell area | at most 823,000 um2 | 859,253 um2 | 826,294 um2 |
+| partition placed utilization | 63.0% | 65.8% | 64.5% |
+| partition power, workload | at most 55.0 mW | 61.45 mW | 45.00 mW |
+| top power, workload, partitions included | at most 260.0 mW | 289.04 mW | 217.19 mW |
+| partition setup / hold slack | setup at least 0.40 ns | +0.486 / +0.088 ns | +0.511 / +0.114 ns |
+| top setup / hold slack | setup at least 0.40 ns | +0.869 / +0.122 ns | +0.860 / +0.090 ns |
+| flat setup slack, slow, every mode | at least 0.40 ns | +0.545 ns | +0.751 ns |
+| top placed utilization | at most 62% | 62.0% | 60.5% |
+| global route, partition / top (edges, tracks over) | top no worse than 10 tracks | 156, 185 / 10, 10 | 3, 3 / 3, 3 |
+| top cell area | - | 1,001,875 um2 | 971,887 um2 |
+
+Signed off: neither level gives SIGNOFF PASS, because of one listed goal. clean-8, `make -k -j2 signoff`
+from a fresh clone of commit 5d3a0f4 into an empty build folder, ended with
+exit status 0 after 1:37:18: the partition SIGNOFF OPEN on its cell area
+goal alone (sof-stage-14, 28 checks passed, the kit's extra DRC rules
+included), the top SIGNOFF OPEN on its levels check alone, which is open
+while the partition is (sof-top-21, 29 checks passed, extra DRC rules
+included), and every own check passed (own-14). Every other goal is met at
+both levels. The release runs on commit 3d5fb8f, in a fresh clone built by
+`make`, fail on those rows alone, as `--release` allows nothing open
+(rel-stage-6, rel-top-5; `runs/release.rst`). CI from a fresh clone of
+5d3a0f4 closed with "28 passed, 0 failed, 0 failed as listed in
+signoff/pending" (ci-16).
+
+Not signed off, or standing as a listed miss:
+
+- the partition's cell area, 826,294 um2 against the goal of 823,000 after
+  the attempts recorded in `runs/power_area.rst`, stands in `tb/pending`
+  with the top's levels check, which is open while the partition is. The
+  7,900 scan flops alone take 501,700 um2; the flow adds 176,978 um2 after
+  synthesis, of which 114,670 um2 is the scan flops' own growth;
+- the partition's placed utilization is 64.5% against 63.0% (inside the
+  floorplan check's allowance), for the same reason;
+- hold stays met, but at the top with less margin: +0.090 ns against
+  +0.122 ns in release 1.1 (the partition's rose from +0.088 to +0.114 ns);
+- the top's global route ends 3 tracks over the router's reduced capacity
+  on 3 edges (release 1.1: 10 on 10), with no violation after detailed
+  routing; the design review asked for none;
+- at a block of over 10,000 cells `--release` leaves out the kit's extra DRC
+  rules; clean-8 ran them at both levels with no marker;
+- the rtl check's equivalence of the partition rests on 20,000 random cycles
+  for 857 of 24,928 compare points (release 1.1: 635), not a full proof;
+- three mutants survive in the partition (27 of 30 caught) and four at the
+  top (26 of 30); the testbench is locked as released, so no test was added;
+- the builder's tap line stays without a gate of its own: with one, the
+  first field after reset differed from the model from one random start
+  state in three, for a cause not found (`runs/power_area.rst`);
+- LANES = 2 is not offered, since the overlap of a field's last and first
+  passes is not built.
+
+## Targets and results
+
+Run names refer to `runs/index.rst`, which gives each run's commit and record.
+Every figure below is from clean-8 on commit 5d3a0f4 (sof-stage-14, sof-top-21
+and own-14) unless the row names another run. Slack is the sign-off
+command's, at the slow corner for setup and the fast one for hold.
+
+| target | specification | measured | run | status |
+|---|---|---|---|---|
+| field interval, 16 codes, four stages | at most 8,680 cycles | 5,888 cycles | sof-top-21 (goal) | met |
+| outline | die at most 1,815,000 um2 (partition) and 9,960,000 um2 (top) | 1,812,912 and 9,953,087 um2, as frozen | sof-stage-14, sof-top-21 (goals) | met |
+| setup margin (release 1.1) | at least 0.40 ns at every mode and corner | partition +0.511 ns, top +0.860 ns | sof-stage-14, sof-top-21 (goals) | met |
+| partition cell area (release 1.2) | at most 823,000 um2 | 826,294 um2 (release 1.1: 859,253) | sof-stage-14 (goal) | missed by 0.4%, listed in `tb/pending` |
+| workload power (release 1.2) | partition at most 55.0 mW, top at most 260.0 mW | partition 45.00 mW, top 217.19 mW with the partitions (release 1.1: 61.45 and 289.04) | sof-stage-14, sof-top-21 (goals) | met |
+| testbench on the RTL and netlists | every run passes | bench 14 of 14 items (partition) and 16 of 16 (top); gate-level simulation 20 of 20 (partition) and 24 of 24 (top); the simulator's 12 runs with the RTL checkers | sof-stage-14, sof-top-21, own-14 | met |
+| mutants | 85% of 30, 70% of 20 in control | partition 27 of 30 (control 20 of 20), top 26 of 30 (control 18 of 20) | sof-stage-14, sof-top-21 | met, survivors listed |
+| coverage | 90% of lines and branches | partition 99.7% and 99.6%, top 99.1% and 99.1% | sof-stage-14, sof-top-21 | met |
+| clocks 8.0 / 50 / 40 ns, uncertainty 0.25 / 0.05 ns, port delays, slow and fast corners, every mode | slack not negative | partition +0.511 ns setup, +0.114 ns hold; top +0.860 ns setup, +0.090 ns hold, the partitions by their views | sof-stage-14, sof-top-21 | met |
+| flat timing across the hierarchy, on sign-off's extraction | slack not negative, and 0.40 ns of setup at slow | +0.751 ns setup at slow, +0.090 ns hold at fast, every mode (runs/worst_paths.rst gives each level's worst paths) | own-14 | met |
+| partition timing views | bound flat timing within 10 ps at every corner | 4,852 arcs at each corner, none beyond the bound at slow, typ or fast | own-14 | met |
+| slew, load and fanout limits | Liberty's and the SDC's | 28 of 28 items at each level | sof-stage-14, sof-top-21 | met |
+| cells | 24,000 a partition and 28,000 in the top, planned | 42,176 placed a partition and 48,776 in the top | sof-stage-14, sof-top-21 | planned size corrected |
+| die | rectangle at 1.3:1, long side south | 3,597.12 x 2,766.96 um, 1.300 | own-14 | met |
+| utilization | 63% in the partition, 62% in the top | placed, 64.5% in the partition (within the check's 67%) and 60.5% in the top | own-14 | partition missed, listed |
+| plain channels | at most 30 um | 29.76 um across, 26.46 um between rows | own-14 | met |
+| global route of the top | no overflow (design review DR8); release 1.2: no worse than 10 tracks | 3 tracks over on 3 edges, each with free tracks; the router leaves no violation | clean-8 | missed, listed |
+| pins and layers | streams south, ring and power control west; partition to TopMetal1, top to TopMetal2 | held by the floorplan check, 22 and 25 items | own-14 | met |
+| feed taps | 6 VDD, 6 VSS, 4 VDD_SW on TopMetal2 | 6, 6 and 4, the switched ones over u_stage3 and u_stage4 | own-14 | met |
+| supplies hooked | every supply pin on its net, each net in one piece | grid check passes at both levels; every rail one piece from its taps | sof-stage-14, sof-top-21, own-14 | met |
+| static IR drop | within 2% per rail at 1.25 times full load (1.0% top, 0.6% partition at the workload) | partition 0.061%; top VSS 0.53%, VDD 0.32%, VDD_SW 0.23% (release 1.1: 0.71%, 0.41%, 0.32%) | sof-stage-14, sof-top-21 | met |
+| full scan and clock gating | every flop scanned, gates with test enable | every chain flushed at its stitched length at both levels; 64 gates over 91.3% of the partition's registers | own-14, sof-stage-14 | met |
+| four-state reset check | no control output unknown after reset | 10 control outputs known, RTL and final netlists | own-14 | met |
+| domain-off four-state simulation | no always-on output or ring read-back unknown, two-stage result equal to the model | 5 fields equal to the model, 2,675 ring beats read, none unknown, 9 outputs known in 36,068 cycles | own-14 | met |
+| equivalence | last netlist equal to the RTL | sign-off's equiv passes at both levels | sof-stage-14, sof-top-21 | met |
+| LVS: u_stage1, u_stage2 on VDD, u_stage3, u_stage4 on VDD_SW | as stated | top LVS passes (13 of 13 items) with those connections in its power-aware netlist, and the rail check finds them so in the top's GDS | sof-top-21, own-14 | met |
+| DRC by the kit's decks, no waiver | no marker | main and extra rules, no marker, at both levels | sof-stage-14, sof-top-21 | met |
+| sign-off in func4, func2 and shift at both levels | SIGNOFF PASS | SIGNOFF OPEN at both levels on the listed cell area goal alone (clean-8); `--release` fails on that row alone | clean-8, rel-stage-6, rel-top-5 | open on the partition's cell area |
+
+## Sign-off
+
+Both levels are built by `make` from a clean checkout and judged by the
+sign-off command (`signoff run signoff/NAME.toml --record`). clean-8 and the
+release runs on commit 3d5fb8f are the runs of record. The runs before them
+were made on earlier layouts or in the project's checkout, and their figures
+are superseded.
+
+| level | run | layout | verdict | open items |
+|---|---|---|---|---|
+| both | clean-4 (sof-stage-7, sof-top-15, own-10) | layout-9, layout-14 | SIGNOFF PASS at both levels, own checks pass | superseded by release 1.1 |
+| both | rel-stage-2, rel-top-2 | release 1.0, commit 0076ed7 | SIGNOFF PASS with `--release`, 30 and 31 checks | global route overflow, listed |
+| jd_stage | sof-stage-8 | layout-15 before the clean run | record failed (release 1.0's slack in runs/signoff.csv), every other check passed | recorded by clean-5 |
+| both | clean-5 (sof-stage-9, sof-top-16, own-11) | layout-15 at a81ee83, abstract drawn in full | partition SIGNOFF PASS with every goal; top stopped in the routing check after 28 checks passed | superseded |
+| both | sof-stage-10, sof-top-17, own-12 | layout-15 at 69db162, project's checkout | partition SIGNOFF PASS with every goal; top SIGNOFF FAIL, 27 checks passed, lvs, drc and levels failed by faults of the run; own checks pass | superseded by clean-6 |
+| jd_stage | rel-stage-3 | layout-15 at 69db162 | SIGNOFF PASS with `--release`, 30 checks | superseded by rel-stage-4 |
+| jd_top | sof-top-18 | layout-15 at 69db162 | lvs, power and ir pass in a limited run; stopped in drc by the end of the session | superseded by clean-6 |
+| both | clean-6 (sof-stage-11, sof-top-19, own-13) | layout-15, release 1.1, commit 261875d | SIGNOFF PASS at both levels with every goal, 29 and 30 checks, own checks pass | global route overflow, listed |
+| both | rel-stage-4, rel-top-3 | release 1.1, commit 261875d | SIGNOFF PASS with `--release`, 30 and 31 checks | global route overflow, listed |
+| both | rel-stage-5, rel-top-4 | commit f577b77, clean-6's build | SIGNOFF PASS with `--release`, 30 and 31 checks, record on the committed figures | global route overflow, listed |
+| both | base-1 (sof-stage-12), sof-top-20 | release 1.1's design with release 1.2's limits, commit b939168 | partition SIGNOFF FAIL on the new goals alone (859,253 um2, 61.45 mW), 28 checks passed; top not run; top power 289.04 mW | the baseline of `runs/power_area.rst` |
+| jd_stage | sof-stage-13 | area-4, a first version of the new RTL | 27 checks passed, 44.81 mW; rtl failed (memories inferred from two-dimensional rings), goals and record failed | superseded |
+| both | clean-7 | commit 70b9051 | partition gatesim failed 12 of 20 runs from a random start state, caused by the builder's tap line gate; stopped | superseded by clean-8 |
+| both | clean-8 (sof-stage-14, sof-top-21, own-14) | release 1.2, commit 5d3a0f4 | partition SIGNOFF OPEN on the cell area goal alone (28 passed), top SIGNOFF OPEN on its levels check alone (29 passed), every other goal met, own checks pass; 1:37:18, exit 0 | the partition's cell area goal, listed |
+| both | rel-stage-6, rel-top-5 | release 1.2, commit 3d5fb8f | partition SIGNOFF FAIL, 29 passed, failed: goals; top SIGNOFF FAIL, 30 passed, failed: levels; record within 2% at both | the partition's cell area goal, listed |
+
+Earlier runs, from the first layouts to release 1.0, are listed in
+`runs/index.rst` and recorded in `runs/signoff_runs.rst`.
+
+The project's own checks (`make -k signoff` runs them beside the command,
+and flat timing and the timing-view check after it) cover the floorplan and
+scan targets, feed taps, the partitions' rails from the GDS, clock arrival at
+port registers, the simulator's bench with the RTL checkers, flat timing at
+both corners in every mode on sign-off's extraction, the bound of the
+partition's timing views against flat timing, scan shift through every
+chain, the four-state reset check and the domain-off run. Each of them is
+also seen to refuse a spoiled input (its `-bad` target).
+
+## Hand-off
+
+`make handoff` (part of `make`) writes the hand-off set into
+`build/handoff/` with `MANIFEST.tsv`, which gives each file's level, corner
+or mode, flow stage and SHA-256:
+
+| view | files | made by |
+|---|---|---|
+| GDS | `jd_top.gds`, `jd_stage.gds` | final database and GDS merge (`flow/final.tcl`, `flow/gds.py`) |
+| DEF and netlist | `LEVEL.def`, `LEVEL.v` | final database (`flow/final.tcl`) |
+| abstract | `jd_stage.lef` (and `jd_top.lef`) | `flow/abstract.tcl` |
+| timing model | `LEVEL_slow.lib`, `_typ.lib`, `_fast.lib` | `flow/timing_model.tcl`, one corner a session, from that corner's SPEF |
+| SPEF | `LEVEL_slow.spef`, `_typ.spef`, `_fast.spef` | final extraction by OpenROAD's extractor (`flow/extract.tcl`) with sign-off's capacitance factor (1.12, 1.0, 0.88) |
+| SDC | `jd_top_func4.sdc`, `_func2.sdc`, `_shift.sdc`, `jd_stage_func.sdc`, `_shift.sdc` | `flow/write_sdc.tcl` on the routed database |
+| UPF | `jd_top.upf` | `upf/jd_top.upf` |
+
+The integration notes (`doc/integration.rst`) give the pins, taps, clocks,
+resets, power handshake, scan, ring and the use of the partition's views.
+
 ## Release 1.1
 
 Release 1.1 is commit 261875d. It gives the partition the setup margin that
@@ -89,95 +268,6 @@ Not signed off, or standing as a listed miss:
   record check, as above; on f577b77 it passes;
 - LANES = 2 is not offered, since the overlap of a field's last and first
   passes is not built.
-
-## Targets and results
-
-Run names refer to `runs/index.rst`, which gives each run's commit and record.
-Every figure below is from clean-6 on commit 261875d (sof-stage-11, sof-top-19
-and own-13) unless the row names another run. Slack is the sign-off
-command's, at the slow corner for setup and the fast one for hold.
-
-| target | specification | measured | run | status |
-|---|---|---|---|---|
-| field interval, 16 codes, four stages | at most 8,680 cycles | 5,888 cycles | sof-top-19 (goal) | met |
-| outline | die at most 1,815,000 um2 (partition) and 9,960,000 um2 (top) | 1,812,912 and 9,953,087 um2 | sof-stage-11, sof-top-19 (goals) | met |
-| setup margin (release 1.1) | at least 0.40 ns at every mode and corner | partition +0.486 ns, top +0.869 ns | sof-stage-11, sof-top-19 (goals) | met |
-| testbench on the RTL and netlists | every run passes | bench 14 of 14 items (partition) and 16 of 16 (top); gate-level simulation 20 of 20 (partition) and 24 of 24 (top); the simulator's 12 runs with the RTL checkers | sof-stage-11, sof-top-19, own-13 | met |
-| mutants | 85% of 30, 70% of 20 in control | partition 26 of 30 (control 19 of 20), top 26 of 30 (control 18 of 20) | sof-stage-11, sof-top-19 | met, survivors listed |
-| coverage | 90% of lines and branches | partition 99.7% and 99.6%, top 99.1% and 99.1% | sof-stage-11, sof-top-19 | met |
-| clocks 8.0 / 50 / 40 ns, uncertainty 0.25 / 0.05 ns, port delays, slow and fast corners, every mode | slack not negative | partition +0.486 ns setup, +0.088 ns hold; top +0.869 ns setup, +0.122 ns hold, the partitions by their views | sof-stage-11, sof-top-19 | met |
-| flat timing across the hierarchy, on sign-off's extraction | slack not negative, and 0.40 ns of setup at slow | +0.545 ns setup at slow, +0.088 ns hold at fast, every mode (runs/worst_paths.rst) | own-13 | met |
-| partition timing views | bound flat timing within 10 ps at every corner | 4,852 arcs at each corner, none beyond the bound at slow, typ or fast, mean pessimism under 3 ps; a view 30 ps too fast is refused (runs/timing_model.rst) | own-13, own-12 (refusal) | met |
-| slew, load and fanout limits | Liberty's and the SDC's | 28 of 28 items at each level, worst SRAM output load 9.6 fF in the partition and 11.1 fF at the top | sof-stage-11, sof-top-19 | met |
-| cells | 24,000 a partition and 28,000 in the top, planned | 46,074 placed a partition and 53,791 in the top (about 238,000 in all) | sof-stage-11, sof-top-19 | planned size corrected |
-| die | rectangle at 1.3:1, long side south | 3,597.12 x 2,766.96 um, 1.300 | own-13 | met |
-| utilization | 63% in the partition, 62% in the top | 63.0% and 61.4% at the floorplan; placed, 65.8% in the partition (within the check's 67%) and 62.0% in the top | own-13 | met |
-| plain channels | at most 30 um | 29.76 um across, 26.46 um between rows | own-13 | met |
-| global route of the top | no overflow (design review DR8) | 10 tracks over on 10 edges, each with free tracks; the router leaves no violation | layout-15 | missed, listed |
-| pins and layers | streams south, ring and power control west; partition to TopMetal1, top to TopMetal2 | held by the floorplan check, 22 and 25 items | own-13 | met |
-| feed taps | 6 VDD, 6 VSS, 4 VDD_SW on TopMetal2 | 6, 6 and 4, the switched ones over u_stage3 and u_stage4 | own-13 | met |
-| supplies hooked | every supply pin on its net, each net in one piece | grid check passes at both levels; every rail one piece from its taps | sof-stage-11, sof-top-19, own-13 | met |
-| static IR drop | within 2% per rail at 1.25 times full load (1.0% top, 0.6% partition at the workload) | partition 0.081%; top VSS 0.71%, VDD 0.41%, VDD_SW 0.32% (release 1.0: 0.71%, 0.39%, 0.32%) | sof-stage-11, sof-top-19 | met |
-| power | the workload's, within 2% of release 1.0 | 289.0 mW in all, each partition 61.4 mW (release 1.0: 289.2 and 61.3 mW) | sof-stage-11, sof-top-19 | met |
-| full scan and clock gating | every flop scanned, gates with test enable | every chain flushed at its stitched length at both levels | own-13 | met |
-| four-state reset check | no control output unknown after reset | 10 control outputs known, RTL and final netlists | own-13 | met |
-| domain-off four-state simulation | no always-on output or ring read-back unknown, two-stage result equal to the model | 5 fields equal to the model, 2,675 ring beats read, none unknown, 9 outputs known in 36,068 cycles | own-13 | met |
-| equivalence | last netlist equal to the RTL | sign-off's equiv passes at both levels | sof-stage-11, sof-top-19 | met |
-| LVS: u_stage1, u_stage2 on VDD, u_stage3, u_stage4 on VDD_SW | as stated | top LVS passes (13 of 13 items) with those connections in its power-aware netlist, and the rail check finds them so in the top's GDS | sof-top-19, own-13 | met |
-| DRC by the kit's decks, no waiver | no marker | main and extra rules, no marker, at both levels | sof-stage-11, sof-top-19 | met |
-| sign-off in func4, func2 and shift at both levels | SIGNOFF PASS | SIGNOFF PASS at both levels, and with `--release` | clean-6, rel-stage-4, rel-top-3 | met |
-
-## Sign-off
-
-Both levels are built by `make` from a clean checkout and judged by the
-sign-off command (`signoff run signoff/NAME.toml --record`). clean-6 and the
-release runs on commit 261875d are the runs of record. The runs before them
-were made on earlier layouts or in the project's checkout, and their figures
-are superseded.
-
-| level | run | layout | verdict | open items |
-|---|---|---|---|---|
-| both | clean-4 (sof-stage-7, sof-top-15, own-10) | layout-9, layout-14 | SIGNOFF PASS at both levels, own checks pass | superseded by release 1.1 |
-| both | rel-stage-2, rel-top-2 | release 1.0, commit 0076ed7 | SIGNOFF PASS with `--release`, 30 and 31 checks | global route overflow, listed |
-| jd_stage | sof-stage-8 | layout-15 before the clean run | record failed (release 1.0's slack in runs/signoff.csv), every other check passed | recorded by clean-5 |
-| both | clean-5 (sof-stage-9, sof-top-16, own-11) | layout-15 at a81ee83, abstract drawn in full | partition SIGNOFF PASS with every goal; top stopped in the routing check after 28 checks passed | superseded |
-| both | sof-stage-10, sof-top-17, own-12 | layout-15 at 69db162, project's checkout | partition SIGNOFF PASS with every goal; top SIGNOFF FAIL, 27 checks passed, lvs, drc and levels failed by faults of the run; own checks pass | superseded by clean-6 |
-| jd_stage | rel-stage-3 | layout-15 at 69db162 | SIGNOFF PASS with `--release`, 30 checks | superseded by rel-stage-4 |
-| jd_top | sof-top-18 | layout-15 at 69db162 | lvs, power and ir pass in a limited run; stopped in drc by the end of the session | superseded by clean-6 |
-| both | clean-6 (sof-stage-11, sof-top-19, own-13) | layout-15, release 1.1, commit 261875d | SIGNOFF PASS at both levels with every goal, 29 and 30 checks, own checks pass | global route overflow, listed |
-| both | rel-stage-4, rel-top-3 | release 1.1, commit 261875d | SIGNOFF PASS with `--release`, 30 and 31 checks | global route overflow, listed |
-| both | rel-stage-5, rel-top-4 | commit f577b77, clean-6's build | SIGNOFF PASS with `--release`, 30 and 31 checks, record on the committed figures | global route overflow, listed |
-
-Earlier runs, from the first layouts to release 1.0, are listed in
-`runs/index.rst` and recorded in `runs/signoff_runs.rst`.
-
-The project's own checks (`make -k signoff` runs them beside the command,
-and flat timing and the timing-view check after it) cover the floorplan and
-scan targets, feed taps, the partitions' rails from the GDS, clock arrival at
-port registers, the simulator's bench with the RTL checkers, flat timing at
-both corners in every mode on sign-off's extraction, the bound of the
-partition's timing views against flat timing, scan shift through every
-chain, the four-state reset check and the domain-off run. Each of them is
-also seen to refuse a spoiled input (its `-bad` target).
-
-## Hand-off
-
-`make handoff` (part of `make`) writes the hand-off set into
-`build/handoff/` with `MANIFEST.tsv`, which gives each file's level, corner
-or mode, flow stage and SHA-256:
-
-| view | files | made by |
-|---|---|---|
-| GDS | `jd_top.gds`, `jd_stage.gds` | final database and GDS merge (`flow/final.tcl`, `flow/gds.py`) |
-| DEF and netlist | `LEVEL.def`, `LEVEL.v` | final database (`flow/final.tcl`) |
-| abstract | `jd_stage.lef` (and `jd_top.lef`) | `flow/abstract.tcl` |
-| timing model | `LEVEL_slow.lib`, `_typ.lib`, `_fast.lib` | `flow/timing_model.tcl`, one corner a session, from that corner's SPEF |
-| SPEF | `LEVEL_slow.spef`, `_typ.spef`, `_fast.spef` | final extraction by OpenROAD's extractor (`flow/extract.tcl`) with sign-off's capacitance factor (1.12, 1.0, 0.88) |
-| SDC | `jd_top_func4.sdc`, `_func2.sdc`, `_shift.sdc`, `jd_stage_func.sdc`, `_shift.sdc` | `flow/write_sdc.tcl` on the routed database |
-| UPF | `jd_top.upf` | `upf/jd_top.upf` |
-
-The integration notes (`doc/integration.rst`) give the pins, taps, clocks,
-resets, power handshake, scan, ring and the use of the partition's views.
 
 ## Release 1.0
 
