@@ -164,7 +164,7 @@ equivalence-final-top: $(BUILD)/$(TOP)/equivalence_netlist.v
 # The sign-off command at both levels, each run recorded in runs/signoff.csv,
 # and the project's own checks beside it. make -k signoff runs them all even
 # where one fails.
-OWN_CHECKS := check-floorplan power-taps check-rails port-clocks flat-timing timing-model-check bench shift xsim domain-off
+OWN_CHECKS := check-floorplan power-taps check-rails port-clocks flat-timing timing-model-check bench crossing shift xsim domain-off
 .PHONY: own-checks
 # The own checks run on the final netlists, so they wait for both layouts.
 # Started any earlier, two of them would each write the placed netlists at once.
@@ -270,9 +270,11 @@ port-clocks-bad:
 
 # simulation, recipes from tools/sim.mk and tools/netsim.mk
 # each *-bad target passes only when its check refuses a spoiled input
-.PHONY: bench gatesim shift xsim domain-off shift-bad xsim-bad domain-off-bad
+.PHONY: bench crossing gatesim shift xsim domain-off shift-bad xsim-bad domain-off-bad
 bench:
 	$(BENCH_RECIPE)
+crossing:
+	$(CROSSING_RECIPE)
 gatesim:
 	$(GATESIM_RECIPE)
 shift:
@@ -288,6 +290,7 @@ xsim-bad:
 domain-off-bad:
 	$(DOMAIN_OFF_BAD_RECIPE)
 BENCH_RECIPE ?= @echo "bench: tools/sim.mk gives no recipe" >&2; false
+CROSSING_RECIPE ?= @echo "crossing: tools/sim.mk gives no recipe" >&2; false
 GATESIM_RECIPE ?= @echo "gatesim: tools/sim.mk gives no recipe" >&2; false
 SHIFT_RECIPE ?= @echo "shift: tools/sim.mk gives no recipe" >&2; false
 XSIM_RECIPE ?= @echo "xsim: tools/sim.mk gives no recipe" >&2; false

@@ -189,8 +189,8 @@ module jd_top #(
   logic       chain_empty;
   logic       isolate;
   logic       core_release;
-  logic       join_request;
-  logic       core_ready;
+  logic       attach_request;
+  logic       detach_request;
   logic       ring_joined;
   logic       ring_release;
   logic       joined;
@@ -201,20 +201,20 @@ module jd_top #(
   logic       stage0_busy;
 
   jd_top_power_seq u_power_seq (
-    .clk           (clk),
-    .rst_n         (core_rst_n),
-    .pwr_off_req   (pwr_off_req),
-    .pwr_off_ack   (pwr_off_ack),
-    .chain_empty   (chain_empty),
-    .allow         (allow),
-    .four_stage    (four_stage),
-    .isolate       (isolate),
-    .core_release  (core_release),
-    .join_request  (join_request),
-    .core_ready    (core_ready),
-    .ring_joined   (ring_joined),
-    .ring_attached (ring_release),
-    .joined        (joined)
+    .clk            (clk),
+    .rst_n          (core_rst_n),
+    .pwr_off_req    (pwr_off_req),
+    .pwr_off_ack    (pwr_off_ack),
+    .chain_empty    (chain_empty),
+    .allow          (allow),
+    .four_stage     (four_stage),
+    .isolate        (isolate),
+    .core_release   (core_release),
+    .attach_request (attach_request),
+    .detach_request (detach_request),
+    .ring_joined    (ring_joined),
+    .ring_attached  (ring_release),
+    .joined         (joined)
   );
 
   jd_top_admission u_admission (
@@ -650,8 +650,8 @@ module jd_top #(
   jd_top_ring_bypass u_ring_bypass (
     .ring_clk       (ring_clk),
     .ring_rst_n     (ring_domain_rst_n),
-    .join_request   (join_request),
-    .core_ready     (core_ready),
+    .attach_request (attach_request),
+    .detach_request (detach_request),
     .joined         (ring_joined),
     .ring_release   (ring_release),
     .stage2_valid   (s2_ring_valid),

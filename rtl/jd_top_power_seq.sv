@@ -11,8 +11,8 @@ module jd_top_power_seq (
 
   output logic isolate,
   output logic core_release,
-  output logic join_request,
-  output logic core_ready,
+  output logic attach_request,
+  output logic detach_request,
   input  logic ring_joined,
   input  logic ring_attached,
   output logic joined
@@ -23,6 +23,7 @@ module jd_top_power_seq (
     DECIDE,
     RUN_FOUR,
     DOWN_DRAIN,
+    DOWN_DETACH,
     DOWN_BYPASS,
     DOWN_ACK,
     OFF,
@@ -58,8 +59,11 @@ module jd_top_power_seq (
     .data_out (attached)
   );
 
-  // Out of reset the stages stay isolated and held. The join request takes the
-  // ring's own report first, so a core reset alone never moves the bypass.
+  // Out of reset the stages stay isolated and held, and both ring requests are
+  // low, which the ring bypass reads as "stay as you are". The ring domain acts
+  // on each request alone, so the two never have to arrive together. A request
+  // rises at least two cycles after the other fell, longer than the bound on
+  // either crossing path, so the ring never sees both high.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= SETTLE;
@@ -67,19 +71,17 @@ module jd_top_power_seq (
       pwr_off_ack <= 1'b0;
       isolate <= 1'b1;
       core_release <= 1'b0;
-      join_request <= 1'b0;
-      core_ready <= 1'b0;
+      attach_request <= 1'b0;
+      detach_request <= 1'b0;
     end else begin
       case (state)
         SETTLE: begin
           count <= count + 4'd1;
           if (count == 4'd3) begin
-            join_request <= joined;
             state <= DECIDE;
           end
         end
         DECIDE: begin
-          core_ready <= 1'b1;
           state <= request_q ? DOWN_DRAIN : UP_DRAIN;
         end
         RUN_FOUR: begin
@@ -89,7 +91,15 @@ module jd_top_power_seq (
         end
         DOWN_DRAIN: begin
           if (chain_empty) begin
-            join_request <= 1'b0;
+            attach_request <= 1'b0;
+            count <= '0;
+            state <= DOWN_DETACH;
+          end
+        end
+        DOWN_DETACH: begin
+          count <= count + 4'd1;
+          if (count == 4'd1) begin
+            detach_request <= 1'b1;
             state <= DOWN_BYPASS;
           end
         end
@@ -111,6 +121,7 @@ module jd_top_power_seq (
         end
         UP_DRAIN: begin
           if (chain_empty) begin
+            detach_request <= 1'b0;
             core_release <= 1'b1;
             count <= '0;
             state <= UP_WAIT;
@@ -120,7 +131,7 @@ module jd_top_power_seq (
           count <= count + 4'd1;
           if (count == 4'd15) begin
             isolate <= 1'b0;
-            join_request <= 1'b1;
+            attach_request <= 1'b1;
             state <= UP_JOIN;
           end
         end

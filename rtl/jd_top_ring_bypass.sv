@@ -2,8 +2,8 @@ module jd_top_ring_bypass (
   input  logic       ring_clk,
   input  logic       ring_rst_n,
 
-  input  logic       join_request,
-  input  logic       core_ready,
+  input  logic       attach_request,
+  input  logic       detach_request,
   output logic       joined,
   output logic       ring_release,
 
@@ -25,25 +25,25 @@ module jd_top_ring_bypass (
   } state_t;
 
   state_t     state;
-  logic       request;
-  logic       core_up;
+  logic       attach;
+  logic       detach;
   logic [1:0] beat;
   logic [3:0] idle_history;
   logic       gap;
   logic [1:0] wait_count;
 
-  jd_sync u_request_sync (
+  jd_sync u_attach_sync (
     .clk      (ring_clk),
     .rst_n    (ring_rst_n),
-    .data_in  (join_request),
-    .data_out (request)
+    .data_in  (attach_request),
+    .data_out (attach)
   );
 
-  jd_sync u_core_ready_sync (
+  jd_sync u_detach_sync (
     .clk      (ring_clk),
     .rst_n    (ring_rst_n),
-    .data_in  (core_ready),
-    .data_out (core_up)
+    .data_in  (detach_request),
+    .data_out (detach)
   );
 
   // gap: no beat now or in the four cycles before, at a frame boundary
@@ -62,8 +62,8 @@ module jd_top_ring_bypass (
   assign gap = !stage2_valid && (beat == 2'd0) && (idle_history == 4'd0);
 
   // The release rises before the join and falls after it, so it also reports
-  // whether stages 3 and 4 are still on the ring. A core in reset leaves the
-  // bypass where it is.
+  // whether stages 3 and 4 are still on the ring. Every move rests on one
+  // synchronized request, and with both low the bypass stays where it is.
   always_ff @(posedge ring_clk or negedge ring_rst_n) begin
     if (!ring_rst_n) begin
       state <= BYPASSED;
@@ -73,14 +73,14 @@ module jd_top_ring_bypass (
     end else begin
       case (state)
         BYPASSED: begin
-          if (core_up && request) begin
+          if (attach) begin
             ring_release <= 1'b1;
             wait_count <= '0;
             state <= RELEASING;
           end
         end
         RELEASING: begin
-          if (core_up && !request) begin
+          if (detach) begin
             ring_release <= 1'b0;
             state <= BYPASSED;
           end else if (wait_count != 2'd3) begin
@@ -91,7 +91,7 @@ module jd_top_ring_bypass (
           end
         end
         JOINED: begin
-          if (core_up && !request && gap) begin
+          if (detach && gap) begin
             joined <= 1'b0;
             state <= DETACHING;
           end

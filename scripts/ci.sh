@@ -1,9 +1,9 @@
 #!/usr/bin/env bash
-# The CI gate: bench, mutants and coverage, the flow at full size through the
-# routed ECO stage at both levels with its gate, the early sign-off on each
-# placed level, equivalence of both levels' final netlists, and the floorplan
-# check. A failing item that signoff/pending lists under its key does not fail
-# the gate.
+# The CI gate: bench, mutants and coverage, the ring crossing's unit bench,
+# the flow at full size through the routed ECO stage at both levels with its
+# gate, the early sign-off on each placed level, equivalence of both levels'
+# final netlists, and the floorplan check. A failing item that
+# signoff/pending lists under its key does not fail the gate.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -52,6 +52,9 @@ step() {
   echo $? > "$out/function_stage.status"
 ) &
 function_checks=$!
+
+# unit bench of the ring crossing
+step crossing make crossing
 
 # the flow at full size, partition first
 step flow_stage make THREADS="$threads" final-stage views-stage

@@ -137,8 +137,8 @@ reason = "changes only between handshakes, and is loaded behind u_ring_node.u_st
 # ring bypass
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_power_seq.join_request", "u_power_seq.core_ready"]
-reason = "levels of the power sequencer, into u_ring_bypass.u_request_sync and u_ring_bypass.u_core_ready_sync"
+from = ["u_power_seq.attach_request", "u_power_seq.detach_request"]
+reason = "requests of the power sequencer, each into its own synchronizer, u_ring_bypass.u_attach_sync and u_ring_bypass.u_detach_sync; the ring bypass acts on each alone"
 
 [[crossing]]
 scheme = "synchroniser"
