@@ -268,18 +268,19 @@ the same name. The switch that cuts VDD_SW is outside the block, so the file
 describes no power switch and VDD_SW enters on its own port.
 
 The clamps are jd_clamp_and and jd_clamp_or cells that the RTL instantiates in
-jd_top. Three isolation strategies describe them, all at location parent.
+jd_top. Four isolation strategies describe them, all at location parent.
 
 ========= ================================================= ===== ======================================
 strategy  outputs                                           clamp control
 ========= ================================================= ===== ======================================
-iso_core  stage 4's tap_valid, tap_last, tap_data, scan_out 0     the sequencer's isolation register
+iso_core  stage 4's tap_valid, tap_last, tap_data           0     the sequencer's isolation register
                                                                   (u_power_seq/isolate), isolating when
                                                                   high
 iso_ready stage 3's up_ready                                1     as iso_core
 iso_ring  stage 4's ring_out_valid, ring_out_data           0     the ring domain's joined state
                                                                   (u_ring_bypass/joined), isolating
                                                                   when low
+iso_scan  stage 4's scan_out                                0     scan_mode, isolating when low
 ========= ================================================= ===== ======================================
 
 The other outputs of stages 3 and 4 stay inside PD_SW or are left open, and
@@ -301,7 +302,7 @@ Supply taps
 Sign-off feeds each supply only at its TopMetal2 taps, which [power] in
 ``signoff/jd_top.toml`` lists: six for VDD, six for VSS and four for VDD_SW.
 They are the points of the tap rule in :doc:`implementation`, worked out for
-the present floorplan (die of 3,674.88 x 2,823.66 um), each moved to the
+the present floorplan (die of 3,597.12 x 2,766.96 um), each moved to the
 nearest strap of its net. The strap places assume that the TopMetal2 pairs
 start 16 um above the core's lower edge at a pitch of 64 um, VDD first. A
 source that misses its strap fails the drop check, so the points are worked

@@ -100,7 +100,7 @@ the case, and says where that has not run yet.
    * - R4
      - serious
      - A ring reset alone lost the bypass state.
-     - The ring state resets to bypassed with clamps active, and the core's join request is a level, so powered stages rejoin at the next gap.
+     - The ring state resets to bypassed with clamps active, and the core's attach request stays high while the stages are up, so powered stages rejoin at the next gap.
      - ``resets``
    * - R5
      - serious

@@ -144,8 +144,12 @@ effect. While a reset is asserted, and until its release, no port of its
 domain accepts a transfer: ready and valid outputs are low and the ring
 output carries no valid beat. No transfer is accepted before the third
 rising edge of the domain's clock after its reset rises. On the streams the
-ready outputs show the first cycle that takes one, and the ring takes its
-first beat at that third edge.
+ready outputs show the first cycle that takes one. The ring master sends its
+first beat no earlier than the fourth rising edge of ring_clk after ring_rst_n
+rises, since a release close to an edge is taken one edge later. ring_clk may
+stop while ring_rst_n is held low. A field whose estimate header is accepted
+meanwhile waits until the ring domain is released, and takes the reset
+settings.
 
 A core reset alone clears the datapath, every field in the block and the
 status counters, while the ring keeps running and the settings stay. A ring
@@ -251,9 +255,11 @@ Power-down runs as follows:
 5. pwr_off_ack rises, and the controller may cut VDD_SW. Admission resumes in
    two-stage mode, and those fields are counted in a status register.
 
-Power-down lasts as long as the fields in the chain take to leave it, at most
-one field's latency through the chain, plus the wait for a ring gap and a few
-cycles of each clock in the synchronizers. Power-up runs as follows:
+A power-down first drains the chain, which ends with the final tap beat of the
+last admitted field. From the clk edge at which the top takes that beat, the
+rest takes 6 clk cycles and at most 3 ring_clk cycles before the gap, and 1
+ring_clk cycle and at most 4 clk cycles after it, besides the wait for the
+gap. Power-up runs as follows:
 
 1. pwr_off_req falls, after VDD_SW is stable. The block stops admission and
    drains the chain of two-stage fields.
@@ -262,6 +268,13 @@ cycles of each clock in the synchronizers. Power-up runs as follows:
 3. The ring domain releases the ring resets of stages 3 and 4 and joins them
    at the next gap.
 4. pwr_off_ack falls. Admission resumes in four-stage mode.
+
+After its drain of two-stage fields, a power-up takes 20 clk cycles, its
+16-cycle wait included, then at most 7 ring_clk cycles before the gap and 3
+clk cycles after it. When the chain is already empty, both counts of clk
+cycles start at the edge that registers the change of pwr_off_req, and are 4
+for a power-down and 18 for a power-up. Each crossing takes one cycle more of
+its receiving clock for a change close to an edge.
 
 A field admitted in the same cycle in which pwr_off_req rises runs in
 four-stage mode and is drained before the power-down continues. Note that
@@ -303,7 +316,8 @@ cycle as the other inputs. With scan_mode high the block forces isolation off
 and releases the resets of stages 3 and 4, so every chain passes all four
 stages, and VDD_SW must be on. rst_n and ring_rst_n then bypass their
 synchronizers and act on every flop at once, so the tester holds them high
-while it shifts. scan_out stays low while scan_mode is low.
+while it shifts. scan_out stays low while scan_mode is low, and scan_in is
+ignored while scan_en is low.
 
 Chain i runs from scan_in[i] through u_stage1, u_stage2, u_stage3 and
 u_stage4 in that order, and then through the top's own flops to scan_out[i].
@@ -412,8 +426,7 @@ Known limits
 - Some figures rest on estimates. The static drop assumes ideal supplies at
   the taps and each partition at the power of its own run, and the power comes
   from one workload. The Liberty views of both levels leave out path
-  exceptions with -through or -to, which can make them too tight. The length
-  of a power-down is estimated.
+  exceptions with -through or -to, which can make them too tight.
 - The top's DRC takes each partition as a black box that passed its own run.
 - Sign-off times func4, func2 and shift. Capture is not a sign-off mode; the
   layout flow, which leaves scan_en and scan_mode free, times its paths.

@@ -170,14 +170,16 @@ address     rw   reset meaning
 0x80        ro   0     fields completed to the decoder, modulo 256
 0x81        ro   0     fields admitted in two-stage mode, modulo 256
 0x82        ro   0     [0] pwr_off_ack, [1] stages 3 and 4 joined into the ring,
-                       [2] four-stage admission allowed
+                       [2] a field admitted now runs four stages (0 from the rise of
+                       pwr_off_req until pwr_off_ack falls, after a core reset until
+                       its power-up ends, and while stages 3 and 4 are out of the ring)
 0x83        ro   0     sticky framing errors: [0] smp_last, [1] est_last
 =========== ==== ===== ==============================================================
 
-Registers 0x80 to 0x83 hold the core's status, copied into the ring domain by
-a request and acknowledge that repeats without pause, so a read shows a value
-at most 2 us old. A core reset clears them, a ring reset clears the copy until the next
-update.
+Bits not listed read 0. Registers 0x80 to 0x83 hold the core's status, copied
+into the ring domain by a request and acknowledge that repeats without pause,
+so a read shows a value at most 2 us old. A core reset clears them, a ring
+reset clears the copy until the next update.
 
 Stage node registers (addresses 17 to 20):
 
@@ -186,8 +188,8 @@ address     rw   reset meaning
 =========== ==== ===== ==============================================================
 0x00        ro         stage_id
 0x01        ro   0     fields completed by the stage, modulo 256 (core status copy)
-0x02        ro   0     residual words with a saturated part, counts up to 255 and holds
-                       (status copy)
+0x02        ro   0     residual word writes with a saturated part (a chip updated by two
+                       windows can count twice), counts up to 255 and holds (status copy)
 0x03        rw   0x00  scratch
 =========== ==== ===== ==============================================================
 
@@ -196,8 +198,10 @@ Settings snapshot
 
 When the top accepts a field's estimate header, the core requests a snapshot
 of the weights and code chips. The ring domain copies the registers into a hold
-register at the ring_clk edge that sees the synchronized request, then
-acknowledges. A write that takes effect at the same edge is not in the copy.
+register, then acknowledges. The copy is taken at the third rising edge of
+ring_clk after the clk edge that follows the header's acceptance, or at the
+fourth for a request close to an edge. A write that takes effect at the same
+edge is not in the copy.
 The core loads the held copy once it sees the acknowledge, and the field keeps
 it. Whether a ring write that is in flight during the snapshot lands in the
 field's copy is free: the field then has either the old or the new value of
@@ -219,17 +223,19 @@ rule, and the testbench asserts that stages 3 and 4 are isolated, held in
 core reset and bypassed whenever both signals are high.
 
 Power-down: pwr_off_req rises. The top admits no new field and waits until the
-last stage has delivered every admitted field. It then drops its join request
-to the ring domain, which bypasses stages 3 and 4 at a gap (see below) and
-reports the bypass. The top then asserts isolation, holds the core and ring
-resets of stages 3 and 4 and raises pwr_off_ack. Fields admitted from then on
-run in two-stage mode and are counted in register 0x81.
+last stage has delivered every admitted field. It then drops its attach
+request and raises its detach request to the ring domain, which bypasses
+stages 3 and 4 at a gap (see below) and reports the bypass. The top then
+asserts isolation, holds the core and ring resets of stages 3 and 4 and raises
+pwr_off_ack. Fields admitted from then on run in two-stage mode and are
+counted in register 0x81.
 
 Power-up: pwr_off_req falls. The top stops admission and drains the chain of
-two-stage fields, releases the core resets of stages 3 and 4, waits 16 cycles,
-releases isolation and raises its join request. The ring domain releases the
-ring resets of stages 3 and 4, joins them at a gap and reports it, and the top
-lowers pwr_off_ack. Admission then resumes in four-stage mode.
+two-stage fields, drops its detach request, releases the core resets of stages
+3 and 4, waits 16 cycles, releases isolation and raises its attach request.
+The ring domain releases the ring resets of stages 3 and 4, joins them at a
+gap and reports it, and the top lowers pwr_off_ack. Admission then resumes in
+four-stage mode.
 
 The ring domain holds the ring resets of stages 3 and 4 whenever they are
 bypassed, so after any reset they rejoin with their ring logic cleared.
@@ -247,22 +253,26 @@ A core reset alone (rst_n) clears the datapath, every field in the chain, the
 input banks, the output buffer and the status counters, and drops every core
 stream's ready while it lasts. The ring keeps running. The power sequencer
 leaves reset with stages 3 and 4 isolated and held in their core reset, with
-pwr_off_ack low, and keeps the ring's join request where the ring domain
-reports it. Then, if pwr_off_req is high, it asks for the bypass and raises
-pwr_off_ack once the bypass is reported. If pwr_off_req is low, it runs the
-power-up sequence, in which the ring stays joined if it was. A core reset
-alone therefore never cuts the ring through powered stages, and never lets the
-controller cut the rail while the ring runs through stages 3 and 4. After a
-core reset, the sample and estimate sources must both resume at the first word
-of the same field (see :doc:`integration`).
+pwr_off_ack low, and with both ring requests low, which the ring domain reads
+as leaving the bypass as it is. The ring domain acts on each request alone,
+each through its own synchronizer, so the order in which their clears arrive
+does not matter. Then, if pwr_off_req is high, the sequencer asks for the
+bypass and raises pwr_off_ack once the bypass is reported. If pwr_off_req is
+low, it runs the power-up sequence, in which the ring stays joined if it was.
+A core reset alone therefore never cuts the ring through powered stages, and
+never lets the controller cut the rail while the ring runs through stages 3
+and 4. After a core reset, the sample and estimate sources must both resume at
+the first word of the same field (see :doc:`integration`).
 
 A ring reset alone (ring_rst_n) returns the ring registers to their reset
-values and clears the ring state. The ring takes its first beat at the third
-rising edge of ring_clk after ring_rst_n rises. Stages 3 and 4 are then bypassed with their
-ring clamps active. The core's join request is a level, so if the stages are
-powered the ring domain joins them again at the next gap. Until then
-four-stage admission is not allowed, so a field admitted in that time runs in
-two-stage mode after the chain has drained, and is counted in register 0x81. The next field whose
+values and clears the ring state. The ring master sends its first beat no
+earlier than the fourth rising edge of ring_clk after ring_rst_n rises, since
+a release close to an edge is taken one edge later. Stages 3 and 4 are then
+bypassed with their ring clamps active. The core's attach request stays high
+from a power-up to the next power-down, so if the stages are powered the ring
+domain joins them again at the next gap. Until then four-stage admission is
+not allowed, so a field admitted in that time runs in two-stage mode after the
+chain has drained, and is counted in register 0x81. The next field whose
 estimate header is accepted takes the reset settings. The datapath keeps
 running and fields already accepted keep their settings.
 
@@ -280,7 +290,8 @@ field's snapshot is requested afresh and holds every ring write that took
 effect before the ring domain saw the new request. With scan_mode high the resets pass
 around the synchronizers and act on every flop at once, so these rules hold
 from the reset's assertion to its release, even for a pulse shorter than one
-clock period.
+clock period. In functional use too, a pulse shorter than one clock period
+resets the whole domain.
 
 Where requests meet
 -------------------

@@ -220,7 +220,9 @@ The stage whose number equals the field's last stage drives the symbol tap:
 for each window, the statistics z of codes 0 to 15 as two 16-bit beats each
 (I then Q), with the tap's last flag on the final beat of window 21. The tap
 has no ready. The top's admission credits guarantee that the output buffer
-can always take it.
+can always take it. Stages 3 and 4, while out of core reset, also take
+two-stage fields and count them in their registers 0x01 and 0x02, but drive no
+tap for them.
 
 Output
 ~~~~~~
@@ -337,9 +339,11 @@ ring_clk    ring_clk   50 ns             40 ns
 
 The two clocks are asynchronous. Uncertainty is 0.25 ns for setup and
 0.05 ns for hold in every mode. The crossings are the settings snapshot, the
-status copy, the ring bypass request and its state, and the resets. Each is a
-level or a request and acknowledge pair through a two-flop synchronizer
-(``jd_sync``), with the data held stable while it is read.
+status copy, the ring bypass's attach and detach requests and its state, and
+the resets. Each is a level or a request and acknowledge pair through a
+two-flop synchronizer (``jd_sync``), with the data held stable while it is
+read. Every decision in the receiving domain rests on one synchronized bit,
+never on two bits that were synchronized apart.
 
 Each clock domain has its own reset, asserted asynchronously and released
 through a synchronizer (``jd_reset_sync``) at each level. What each reset
