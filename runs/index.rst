@@ -144,6 +144,18 @@ ci-16        5d3a0f4  both     CI from a clone    -            -       -      - 
 rel-make-1   5d3a0f4  both     make, fresh clone  -            -       -      -            -            same DEF as clean-8        release.rst
 rel-stage-6  3d5fb8f  jd_stage release, FAIL      +0.511 s/o   0       +0.114 -            0            listed goal alone          release.rst
 rel-top-5    3d5fb8f  jd_top   release, FAIL      +0.860 s/o   0       +0.090 -            0            listed rows alone          release.rst
+crossing-1   c5110ea  jd_top   unit bench         -            -       -      -            -            fails on 70c7764's RTL     ring_crossing.rst
+base-2       70c7764  both     route, extracted   +0.86        0       +0.09  3 tracks     0            release 1.2 rebuilt        ring_crossing.rst
+top-3        c5110ea  jd_top   route, extracted   +0.88        0       +0.09  62 tracks    0            968,171 um2                ring_crossing.rst
+band-1       c5110ea+ jd_top   global route       -            -       -      185 tracks   -            reserve seen by placer     ring_crossing.rst
+band-2       c5110ea+ jd_top   global route       -            -       -      729 tracks   -            soft blockage, pin rows    ring_crossing.rst
+band-3       c5110ea+ jd_top   global route, FAIL -            -       -      16,604 edges -            filter fenced              ring_crossing.rst
+band-4       c5110ea+ jd_top   route              +1.08        0       +0.10  35 tracks    -            fenced first placement     ring_crossing.rst
+band-5       c5110ea+ jd_top   route              +1.25        0       +0.10  42 tracks    -            fenced full first place    ring_crossing.rst
+clean-9      6ce694b  both     make signoff, OPEN -            -       -      -            -            release 1.3, clean clone   ring_crossing.rst
+sof-stage-15 6ce694b  jd_stage sign-off, OPEN     +0.511 s/o   0       +0.114 3 tracks     0            826,294 um2, 45.00 mW      ring_crossing.rst
+sof-top-22   6ce694b  jd_top   sign-off, OPEN     +0.898 s/o   0       +0.091 62 tracks    0            968,171 um2, 217.68 mW     ring_crossing.rst
+own-15       6ce694b  both     own checks         +0.751 flat  0       +0.091 -            -            clean-9, views bounded     ring_crossing.rst
 ============ ======== ======== ================== ============ ======= ====== ============ ============ ========================== =======================
 
 RTL freeze: the RTL is frozen at commit e2c4b37, the last commit that

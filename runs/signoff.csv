@@ -14,16 +14,16 @@ jd_stage,synth_cells,35110
 jd_stage,timed_endpoints,49651
 jd_stage,wire_length_um,2.44102e+06
 jd_top,bench_field_interval_cycles,5888
-jd_top,cell_area_um2,971887
+jd_top,cell_area_um2,968171
 jd_top,core_area_um2,9.81618e+06
 jd_top,die_area_um2,9.95309e+06
 jd_top,excepted_endpoints,6798
 jd_top,exceptions,16
-jd_top,hold_slack_ns,0.089615
+jd_top,hold_slack_ns,0.090942
 jd_top,max_delays_ns,8
 jd_top,period_ns,8
-jd_top,power_mw,217.189
-jd_top,setup_slack_ns,0.85967
-jd_top,synth_cells,39415
+jd_top,power_mw,217.684
+jd_top,setup_slack_ns,0.897578
+jd_top,synth_cells,39395
 jd_top,timed_endpoints,63538
-jd_top,wire_length_um,3.05736e+06
+jd_top,wire_length_um,3.24192e+06
