@@ -327,9 +327,9 @@ stitched length in netlist simulation at both levels.
 ====== ========= ============= =========== ============
 chain  clock     per partition top's own   port to port
 ====== ========= ============= =========== ============
-0      clk       2,616         2,690       13,154
-1      clk       2,615         2,690       13,150
-2      clk       2,615         2,690       13,150
+0      clk       2,617         2,694       13,162
+1      clk       2,617         2,691       13,159
+2      clk       2,616         2,692       13,156
 3      ring_clk  50            1,163       1,363
 ====== ========= ============= =========== ============
 
@@ -416,13 +416,14 @@ Known limits
 - The partition's placed utilization is 64.5% against its target of 63%,
   within the 67% that its floorplan check allows, and its cell area 826,294
   um2 against the specification's 823,000 um2. The top's placed cells
-  fill 60.5% of its free rows against 62%.
+  fill 60.7% of its free rows against 62%.
 - Global routing keeps part of each layer in reserve (65% of Metal2, 50% of
   Metal3, 15% of Metal4 and Metal5, 30% of Metal2 in the top's channels).
   Against those reduced capacities, the global route that the detailed router
-  starts from leaves 3 gcell edges over by 3 tracks in the top and 3 over by
-  3 tracks in the partition, all with free tracks left. The detailed router
-  leaves no violation at either level.
+  starts from leaves 53 gcell edges over by 62 tracks in the top, at most 3 on
+  any edge, most of them in the input tier's pin rows at the ``smp_`` pins and
+  west of the output stack, and 3 edges over by 3 tracks in the partition. The
+  detailed router leaves no violation at either level.
 - Some figures rest on estimates. The static drop assumes ideal supplies at
   the taps and each partition at the power of its own run, and the power comes
   from one workload. The Liberty views of both levels leave out path
