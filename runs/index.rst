@@ -156,6 +156,9 @@ clean-9      6ce694b  both     make signoff, OPEN -            -       -      - 
 sof-stage-15 6ce694b  jd_stage sign-off, OPEN     +0.511 s/o   0       +0.114 3 tracks     0            826,294 um2, 45.00 mW      ring_crossing.rst
 sof-top-22   6ce694b  jd_top   sign-off, OPEN     +0.898 s/o   0       +0.091 62 tracks    0            968,171 um2, 217.68 mW     ring_crossing.rst
 own-15       6ce694b  both     own checks         +0.751 flat  0       +0.091 -            -            clean-9, views bounded     ring_crossing.rst
+ci-17        b4c4c3f  both     CI from a clone    -            -       -      -            -            -                          (29 passed, 0 failed)
+rel-stage-7  b4c4c3f  jd_stage release, FAIL      +0.511 s/o   0       +0.114 -            0            listed goal alone          release.rst
+rel-top-6    b4c4c3f  jd_top   release, FAIL      +0.898 s/o   0       +0.091 -            0            listed rows alone          release.rst
 ============ ======== ======== ================== ============ ======= ====== ============ ============ ========================== =======================
 
 RTL freeze: the RTL is frozen at commit e2c4b37, the last commit that

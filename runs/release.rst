@@ -1,6 +1,73 @@
 Releases
 ========
 
+Release 1.3
+-----------
+
+Release 1.3 is commit b4c4c3f. Its design files are those of commit c5110ea:
+the power sequencer's attach and detach requests, the ring bypass that acts
+on each alone, the crossing entry of the top's sign-off configuration and
+the ring crossing's unit bench, which CI and the own checks run. Commit
+6ce694b corrects and completes the documents, and b4c4c3f adds the figures
+that clean-9 recorded in ``runs/signoff.csv`` and the layout picture.
+``runs/ring_crossing.rst`` gives the case, the fix, the test, the review and
+the layout runs.
+
+clean-9 is ``make -k -j2 signoff`` from a fresh clone of commit 6ce694b into
+an empty build folder under ``/var/cache``, started at 04:07. It rebuilt both
+levels from synthesis to GDS and the views, ran the sign-off command on the
+partition (sof-stage-15) and then on the top (sof-top-22), both with
+``--record``, and ran every own check (own-15). It ended after 1:15:36 with
+exit status 0::
+
+    SIGNOFF OPEN jd_stage (not signed off): 28 passed; open: goals; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF OPEN jd_top (not signed off): 29 passed; open: levels; not applicable: frozen, rebuilt, faults, record
+    flat jd_top func4 slow: setup WNS 0.751 TNS 0.000, hold WNS 0.306 TNS 0.000, unconstrained 0: PASS
+    flat jd_top func4 fast: setup WNS 2.884 TNS 0.000, hold WNS 0.091 TNS 0.000, unconstrained 0: PASS
+    timing model check slow: 4852 arcs compared, 0 beyond the bound, 0 view-only, 8 flat-only, 287 pins not timed: PASS
+    timing model check typ: 4852 arcs compared, 0 beyond the bound, 0 view-only, 8 flat-only, 287 pins not timed: PASS
+    timing model check fast: 4852 arcs compared, 0 beyond the bound, 0 view-only, 8 flat-only, 287 pins not timed: PASS
+
+The open items are the rows of ``tb/pending``, as in release 1.2. The
+partition's final DEF is the same byte for byte as that of release 1.2
+rebuilt (base-2), and its figures are those of clean-8. The top's goals::
+
+    bench_field_interval_cycles : 5888 (at most 8680)
+    die_area_um2 : 9.9531e+06 (at most 9.96e+06)
+    setup_slack_ns : 0.89758 (at least 0.4)
+    power_mw : 217.68 (at most 260)
+
+Both levels ran the kit's main and extra DRC rules (862 rules) with no
+marker. The top's LVS passed 13 of 13 items, its crossings 15 of 15, and its
+static IR drop was VSS 0.52%, VDD 0.32% and VDD_SW 0.23% against 1.0%.
+Mutants: 27 of 30 in the partition and 26 of 30 at the top (control 17 of
+20, with the new survivor that the crossing bench catches). The own checks
+include ``make crossing``, which passed.
+
+The release runs are ``signoff run signoff/NAME.toml --release -j 6`` in
+clean-9's clone, moved to commit b4c4c3f and built by ``make`` (exit 0),
+which wrote only the views and the hand-off set that ``make signoff`` does
+not need and ran no synthesis or layout step. rel-stage-7 ran first and
+rel-top-6 after it::
+
+    rel-stage-7   FAIL  goals        3 of 4 items passed, 0 s
+                  PASS  record       16 of 16 items passed, 0 s
+                  SIGNOFF FAIL jd_stage (not signed off): 29 passed; failed: goals; not applicable: frozen, rebuilt, levels, faults
+    rel-top-6     FAIL  levels       0 of 1 items passed, 0 s
+                  PASS  record       16 of 16 items passed, 0 s
+                  SIGNOFF FAIL jd_top (not signed off): 30 passed; failed: levels; not applicable: frozen, rebuilt, faults
+
+Both fail on the rows of ``tb/pending`` alone, as ``--release`` allows
+nothing open, and their record checks find every figure within 2% of
+clean-9's. The partition's setup and hold slack are +0.511 and +0.114 ns,
+the top's +0.898 and +0.091 ns, and the power 45.00 and 217.68 mW. As on
+every release of over 10,000 cells, both left the kit's extra DRC rules out,
+which clean-9 ran. rel-top-6 took 53 minutes, most of it in the rtl check.
+
+CI from a fresh clone of commit b4c4c3f with an empty HOME (ci-17) closed
+with "29 passed, 0 failed, 0 failed as listed in signoff/pending" after
+14:54, the crossing bench among the 29.
+
 Release 1.2
 -----------
 

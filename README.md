@@ -10,6 +10,105 @@ the chip's power controller cuts when a slot carries eight codes or fewer.
 
 ![jd_top routed](runs/jd_top.png)
 
+## Release 1.3
+
+Release 1.3 is commit b4c4c3f. It mends the clock-domain crossing by which a
+core reset alone could cut powered stages 3 and 4 out of the settings ring,
+and corrects and completes the documents. Its design files are those of
+commit c5110ea. Commit 6ce694b changes only documents, and b4c4c3f adds the
+figures that clean-9 wrote from a clean clone of 6ce694b, which make does not
+read. The commits after b4c4c3f change only documents and run records.
+Release 1.2 stays buildable from commit 3d5fb8f.
+
+What changed from release 1.2, and why (`runs/ring_crossing.rst` gives the
+case, the test and the runs):
+
+- The power sequencer sent join_request and core_ready to the ring bypass
+  through two synchronizers, and the bypass decided on the pair. A core
+  reset clears both, and a ring_clk edge between their two arrivals saw the
+  request low with core-ready still high, so the bypass detached powered
+  stages 3 and 4 and cleared their ring registers. The sequencer now drives
+  an attach and a detach request, each a register that resets to 0 and
+  crosses through its own synchronizer, and every move of the bypass rests
+  on one of them. With both low the bypass stays as it is. The other
+  crossings of both levels were read for the same pattern and needed no
+  change.
+- `tb/jd_ring_crossing_tb.sv` (`make crossing`, run by CI and by
+  `make signoff`) tests the crossing alone with a delay on each request
+  path. It fails on release 1.2's RTL when core-ready's clear is the late
+  one, and passes now.
+- The documents say when the ring's first beat may follow a ring reset (no
+  earlier than the fourth ring_clk edge), list the UPF's four isolation
+  strategies and the present die, and close nine gaps in the interface,
+  specification and integration notes, among them the length of a
+  power-down and a power-up in cycles of each clock.
+
+| figure | goal | release 1.2 (clean-8) | release 1.3 (clean-9) |
+|---|---|---|---|
+| partition cell area | at most 823,000 um2 | 826,294 um2 | 826,294 um2, the same layout |
+| partition power, workload | at most 55.0 mW | 45.00 mW | 45.00 mW |
+| top power, workload, partitions included | at most 260.0 mW | 217.19 mW | 217.68 mW |
+| top setup / hold slack | setup at least 0.40 ns | +0.860 / +0.090 ns | +0.898 / +0.091 ns |
+| flat setup slack, slow, every mode | at least 0.40 ns | +0.751 ns | +0.751 ns |
+| top placed utilization | at most 62% | 60.5% | 60.7% |
+| top cell area, wire length | - | 971,887 um2, 3.06 m | 968,171 um2, 3.24 m |
+| global route of the top (edges, tracks over) | no worse than 10 tracks | 3, 3 | 53, 62 |
+| a core reset alone, ring idle and joined, clears skewed across a ring_clk edge | the ring stays joined | detaches for core-ready late by 0.2, 1.0 and 8.0 ns (crossing-1, on release 1.2's RTL) | stays joined in all 8 cases (crossing-1, own-15) |
+
+Signed off: neither level gives SIGNOFF PASS, because of the partition's
+listed cell area goal, as in release 1.2. clean-9, `make -k -j2 signoff`
+from a fresh clone of commit 6ce694b into an empty build folder, ended with
+exit status 0 after 1:15:36: the partition SIGNOFF OPEN on that goal alone
+(sof-stage-15, 28 checks passed), the top SIGNOFF OPEN on its levels check
+alone (sof-top-22, 29 checks passed, the new crossing entry among them), both
+with the kit's extra DRC rules, and every own check passed (own-15).
+Every other goal is met at both levels. The release runs on commit b4c4c3f,
+in clean-9's clone built by `make`, fail on those rows alone, as `--release`
+allows nothing open, with every recorded figure within 2% (rel-stage-7,
+rel-top-6; `runs/release.rst`). CI from a fresh clone of b4c4c3f with an
+empty HOME closed with "29 passed, 0 failed, 0 failed as listed in
+signoff/pending" (ci-17), the crossing bench among them.
+
+Not signed off, or standing as a listed miss:
+
+- the partition's cell area, 826,294 um2 against 823,000, and the top's
+  levels check that follows from it, stand in `tb/pending` as in release
+  1.2; its placed utilization is 64.5% against 63.0%;
+- the top's global route ends 62 tracks over the router's reduced capacity
+  on 53 edges, at most 3 on any edge (release 1.2: 3 on 3). The placer put
+  the matched filter over the input tier this time, and its cells in the
+  tier's pin rows crowd the only exit at the `smp_` pins. The detailed router
+  leaves no violation. Three ideas in five runs did not bring it back to 10
+  (best 35 tracks, by chance); the cause lies in the frozen floorplan
+  (`runs/ring_crossing.rst`);
+- a review of the crossing found two weaknesses that release 1.2's RTL has
+  as well, listed and not mended here: after a ring reset alone during a
+  power-down's drain, or a core reset of a few ns just after the ring took an
+  attach, pwr_off_ack can rise while an attach still crosses, and the ring
+  then releases the ring resets of stages 3 and 4 for up to 133 ns with both
+  pwr_off_req and pwr_off_ack high (the stages never join, and their ring
+  outputs stay clamped); and a core reset of a few ns during a settings
+  snapshot can let the next field load a copy taken for the request that the
+  reset cut;
+- the top's mutant 105 (the attach request's register output inverted)
+  survives sign-off's bench, since nothing of it reaches jd_top's ports; the
+  crossing bench catches it (75 errors), but sign-off's mutants check does
+  not run that bench. 26 of 30 are caught at the top (control 17 of 20) and
+  27 of 30 in the partition;
+- hold at the top stays met with less margin than in release 1.1: +0.091 ns
+  against +0.122 ns;
+- at a block of over 10,000 cells `--release` leaves out the kit's extra DRC
+  rules; clean-9 ran them at both levels with no marker;
+- the rtl check's equivalence of the partition rests on 20,000 random cycles
+  for 857 of 24,928 compare points, not a full proof;
+- the builder's tap line stays without a gate of its own, for a cause not
+  found (`runs/power_area.rst`);
+- commit c5110ea's message says that joined falls four ring cycles after the
+  reset on the old RTL; it falls at the second ring_clk edge after the edge
+  between the two arrivals, as `runs/ring_crossing.rst` gives;
+- LANES = 2 is not offered, since the overlap of a field's last and first
+  passes is not built.
+
 ## Release 1.2
 
 Release 1.2 is commit 3d5fb8f. It recovers area and power in the partition and
@@ -97,46 +196,47 @@ Not signed off, or standing as a listed miss:
 ## Targets and results
 
 Run names refer to `runs/index.rst`, which gives each run's commit and record.
-Every figure below is from clean-8 on commit 5d3a0f4 (sof-stage-14, sof-top-21
-and own-14) unless the row names another run. Slack is the sign-off
+Every figure below is from clean-9 on commit 6ce694b (sof-stage-15, sof-top-22
+and own-15) unless the row names another run. Slack is the sign-off
 command's, at the slow corner for setup and the fast one for hold.
 
 | target | specification | measured | run | status |
 |---|---|---|---|---|
-| field interval, 16 codes, four stages | at most 8,680 cycles | 5,888 cycles | sof-top-21 (goal) | met |
-| outline | die at most 1,815,000 um2 (partition) and 9,960,000 um2 (top) | 1,812,912 and 9,953,087 um2, as frozen | sof-stage-14, sof-top-21 (goals) | met |
-| setup margin (release 1.1) | at least 0.40 ns at every mode and corner | partition +0.511 ns, top +0.860 ns | sof-stage-14, sof-top-21 (goals) | met |
-| partition cell area (release 1.2) | at most 823,000 um2 | 826,294 um2 (release 1.1: 859,253) | sof-stage-14 (goal) | missed by 0.4%, listed in `tb/pending` |
-| workload power (release 1.2) | partition at most 55.0 mW, top at most 260.0 mW | partition 45.00 mW, top 217.19 mW with the partitions (release 1.1: 61.45 and 289.04) | sof-stage-14, sof-top-21 (goals) | met |
-| testbench on the RTL and netlists | every run passes | bench 14 of 14 items (partition) and 16 of 16 (top); gate-level simulation 20 of 20 (partition) and 24 of 24 (top); the simulator's 12 runs with the RTL checkers | sof-stage-14, sof-top-21, own-14 | met |
-| mutants | 85% of 30, 70% of 20 in control | partition 27 of 30 (control 20 of 20), top 26 of 30 (control 18 of 20) | sof-stage-14, sof-top-21 | met, survivors listed |
-| coverage | 90% of lines and branches | partition 99.7% and 99.6%, top 99.1% and 99.1% | sof-stage-14, sof-top-21 | met |
-| clocks 8.0 / 50 / 40 ns, uncertainty 0.25 / 0.05 ns, port delays, slow and fast corners, every mode | slack not negative | partition +0.511 ns setup, +0.114 ns hold; top +0.860 ns setup, +0.090 ns hold, the partitions by their views | sof-stage-14, sof-top-21 | met |
-| flat timing across the hierarchy, on sign-off's extraction | slack not negative, and 0.40 ns of setup at slow | +0.751 ns setup at slow, +0.090 ns hold at fast, every mode (runs/worst_paths.rst gives each level's worst paths) | own-14 | met |
-| partition timing views | bound flat timing within 10 ps at every corner | 4,852 arcs at each corner, none beyond the bound at slow, typ or fast | own-14 | met |
-| slew, load and fanout limits | Liberty's and the SDC's | 28 of 28 items at each level | sof-stage-14, sof-top-21 | met |
-| cells | 24,000 a partition and 28,000 in the top, planned | 42,176 placed a partition and 48,776 in the top | sof-stage-14, sof-top-21 | planned size corrected |
-| die | rectangle at 1.3:1, long side south | 3,597.12 x 2,766.96 um, 1.300 | own-14 | met |
-| utilization | 63% in the partition, 62% in the top | placed, 64.5% in the partition (within the check's 67%) and 60.5% in the top | own-14 | partition missed, listed |
-| plain channels | at most 30 um | 29.76 um across, 26.46 um between rows | own-14 | met |
-| global route of the top | no overflow (design review DR8); release 1.2: no worse than 10 tracks | 3 tracks over on 3 edges, each with free tracks; the router leaves no violation | clean-8 | missed, listed |
-| pins and layers | streams south, ring and power control west; partition to TopMetal1, top to TopMetal2 | held by the floorplan check, 22 and 25 items | own-14 | met |
-| feed taps | 6 VDD, 6 VSS, 4 VDD_SW on TopMetal2 | 6, 6 and 4, the switched ones over u_stage3 and u_stage4 | own-14 | met |
-| supplies hooked | every supply pin on its net, each net in one piece | grid check passes at both levels; every rail one piece from its taps | sof-stage-14, sof-top-21, own-14 | met |
-| static IR drop | within 2% per rail at 1.25 times full load (1.0% top, 0.6% partition at the workload) | partition 0.061%; top VSS 0.53%, VDD 0.32%, VDD_SW 0.23% (release 1.1: 0.71%, 0.41%, 0.32%) | sof-stage-14, sof-top-21 | met |
-| full scan and clock gating | every flop scanned, gates with test enable | every chain flushed at its stitched length at both levels; 64 gates over 91.3% of the partition's registers | own-14, sof-stage-14 | met |
-| four-state reset check | no control output unknown after reset | 10 control outputs known, RTL and final netlists | own-14 | met |
-| domain-off four-state simulation | no always-on output or ring read-back unknown, two-stage result equal to the model | 5 fields equal to the model, 2,675 ring beats read, none unknown, 9 outputs known in 36,068 cycles | own-14 | met |
-| equivalence | last netlist equal to the RTL | sign-off's equiv passes at both levels | sof-stage-14, sof-top-21 | met |
-| LVS: u_stage1, u_stage2 on VDD, u_stage3, u_stage4 on VDD_SW | as stated | top LVS passes (13 of 13 items) with those connections in its power-aware netlist, and the rail check finds them so in the top's GDS | sof-top-21, own-14 | met |
-| DRC by the kit's decks, no waiver | no marker | main and extra rules, no marker, at both levels | sof-stage-14, sof-top-21 | met |
-| sign-off in func4, func2 and shift at both levels | SIGNOFF PASS | SIGNOFF OPEN at both levels on the listed cell area goal alone (clean-8); `--release` fails on that row alone | clean-8, rel-stage-6, rel-top-5 | open on the partition's cell area |
+| field interval, 16 codes, four stages | at most 8,680 cycles | 5,888 cycles | sof-top-22 (goal) | met |
+| outline | die at most 1,815,000 um2 (partition) and 9,960,000 um2 (top) | 1,812,912 and 9,953,087 um2, as frozen | sof-stage-15, sof-top-22 (goals) | met |
+| setup margin (release 1.1) | at least 0.40 ns at every mode and corner | partition +0.511 ns, top +0.898 ns | sof-stage-15, sof-top-22 (goals) | met |
+| partition cell area (release 1.2) | at most 823,000 um2 | 826,294 um2 (release 1.1: 859,253) | sof-stage-15 (goal) | missed by 0.4%, listed in `tb/pending` |
+| workload power (release 1.2) | partition at most 55.0 mW, top at most 260.0 mW | partition 45.00 mW, top 217.68 mW with the partitions (release 1.1: 61.45 and 289.04) | sof-stage-15, sof-top-22 (goals) | met |
+| testbench on the RTL and netlists | every run passes | bench 14 of 14 items (partition) and 16 of 16 (top); gate-level simulation 20 of 20 (partition) and 24 of 24 (top); the simulator's 12 runs with the RTL checkers | sof-stage-15, sof-top-22, own-15 | met |
+| a reset of one domain alone (interface, Resets) | a core reset alone never cuts the ring through powered stages | the ring crossing's unit bench: the ring stays joined through a core reset with the two requests' clears skewed by 0 to 8 ns across a ring_clk edge, in either order, and through power cycles with either path up to 8.0 ns late; 19 checks (fails on release 1.2's RTL) | crossing-1, own-15 | met; two weaknesses of both RTLs listed under release 1.3 |
+| mutants | 85% of 30, 70% of 20 in control | partition 27 of 30 (control 20 of 20), top 26 of 30 (control 17 of 20) | sof-stage-15, sof-top-22 | met, survivors listed |
+| coverage | 90% of lines and branches | partition 99.7% and 99.6%, top 99.1% and 99.1% | sof-stage-15, sof-top-22 | met |
+| clocks 8.0 / 50 / 40 ns, uncertainty 0.25 / 0.05 ns, port delays, slow and fast corners, every mode | slack not negative | partition +0.511 ns setup, +0.114 ns hold; top +0.898 ns setup, +0.091 ns hold, the partitions by their views | sof-stage-15, sof-top-22 | met |
+| flat timing across the hierarchy, on sign-off's extraction | slack not negative, and 0.40 ns of setup at slow | +0.751 ns setup at slow, +0.091 ns hold at fast, every mode (runs/worst_paths.rst gives each level's worst paths in release 1.2) | own-15 | met |
+| partition timing views | bound flat timing within 10 ps at every corner | 4,852 arcs at each corner, none beyond the bound at slow, typ or fast | own-15 | met |
+| slew, load and fanout limits | Liberty's and the SDC's | 28 of 28 items at each level | sof-stage-15, sof-top-22 | met |
+| cells | 24,000 a partition and 28,000 in the top, planned | 42,176 placed a partition and 49,524 in the top | sof-stage-15, sof-top-22 | planned size corrected |
+| die | rectangle at 1.3:1, long side south | 3,597.12 x 2,766.96 um, 1.300 | own-15 | met |
+| utilization | 63% in the partition, 62% in the top | placed, 64.5% in the partition (within the check's 67%) and 60.7% in the top | own-15 | partition missed, listed |
+| plain channels | at most 30 um | 29.76 um across, 26.46 um between rows | own-15 | met |
+| global route of the top | no overflow (design review DR8); release 1.2: no worse than 10 tracks | 62 tracks over on 53 edges, at most 3 on any edge (release 1.2: 3 on 3); the router leaves no violation | clean-9 (top-3) | missed, listed |
+| pins and layers | streams south, ring and power control west; partition to TopMetal1, top to TopMetal2 | held by the floorplan check, 22 and 25 items | own-15 | met |
+| feed taps | 6 VDD, 6 VSS, 4 VDD_SW on TopMetal2 | 6, 6 and 4, the switched ones over u_stage3 and u_stage4 | own-15 | met |
+| supplies hooked | every supply pin on its net, each net in one piece | grid check passes at both levels; every rail one piece from its taps | sof-stage-15, sof-top-22, own-15 | met |
+| static IR drop | within 2% per rail at 1.25 times full load (1.0% top, 0.6% partition at the workload) | partition 0.061%; top VSS 0.52%, VDD 0.32%, VDD_SW 0.23% (release 1.1: 0.71%, 0.41%, 0.32%) | sof-stage-15, sof-top-22 | met |
+| full scan and clock gating | every flop scanned, gates with test enable | every chain flushed at its stitched length at both levels; 64 gates over 91.3% of the partition's registers | own-15, sof-stage-15 | met |
+| four-state reset check | no control output unknown after reset | 10 control outputs known, RTL and final netlists | own-15 | met |
+| domain-off four-state simulation | no always-on output or ring read-back unknown, two-stage result equal to the model | 5 fields equal to the model, 2,675 ring beats read, none unknown, 9 outputs known in 36,068 cycles | own-15 | met |
+| equivalence | last netlist equal to the RTL | sign-off's equiv passes at both levels | sof-stage-15, sof-top-22 | met |
+| LVS: u_stage1, u_stage2 on VDD, u_stage3, u_stage4 on VDD_SW | as stated | top LVS passes (13 of 13 items) with those connections in its power-aware netlist, and the rail check finds them so in the top's GDS | sof-top-22, own-15 | met |
+| DRC by the kit's decks, no waiver | no marker | main and extra rules, no marker, at both levels | sof-stage-15, sof-top-22 | met |
+| sign-off in func4, func2 and shift at both levels | SIGNOFF PASS | SIGNOFF OPEN at both levels on the listed cell area goal alone (clean-9); `--release` fails on that row alone | clean-9, rel-stage-7, rel-top-6 | open on the partition's cell area |
 
 ## Sign-off
 
 Both levels are built by `make` from a clean checkout and judged by the
-sign-off command (`signoff run signoff/NAME.toml --record`). clean-8 and the
-release runs on commit 3d5fb8f are the runs of record. The runs before them
+sign-off command (`signoff run signoff/NAME.toml --record`). clean-9 and the
+release runs on commit b4c4c3f are the runs of record. The runs before them
 were made on earlier layouts or in the project's checkout, and their figures
 are superseded.
 
@@ -157,6 +257,8 @@ are superseded.
 | both | clean-7 | commit 70b9051 | partition gatesim failed 12 of 20 runs from a random start state, caused by the builder's tap line gate; stopped | superseded by clean-8 |
 | both | clean-8 (sof-stage-14, sof-top-21, own-14) | release 1.2, commit 5d3a0f4 | partition SIGNOFF OPEN on the cell area goal alone (28 passed), top SIGNOFF OPEN on its levels check alone (29 passed), every other goal met, own checks pass; 1:37:18, exit 0 | the partition's cell area goal, listed |
 | both | rel-stage-6, rel-top-5 | release 1.2, commit 3d5fb8f | partition SIGNOFF FAIL, 29 passed, failed: goals; top SIGNOFF FAIL, 30 passed, failed: levels; record within 2% at both | the partition's cell area goal, listed |
+| both | clean-9 (sof-stage-15, sof-top-22, own-15) | release 1.3, commit 6ce694b | partition SIGNOFF OPEN on the cell area goal alone (28 passed), top SIGNOFF OPEN on its levels check alone (29 passed), every other goal met, own checks pass; 1:15:36, exit 0 | the partition's cell area goal, listed |
+| both | rel-stage-7, rel-top-6 | release 1.3, commit b4c4c3f, clean-9's build | partition SIGNOFF FAIL, 29 passed, failed: goals; top SIGNOFF FAIL, 30 passed, failed: levels; record within 2% at both | the partition's cell area goal, listed |
 
 Earlier runs, from the first layouts to release 1.0, are listed in
 `runs/index.rst` and recorded in `runs/signoff_runs.rst`.
@@ -164,7 +266,8 @@ Earlier runs, from the first layouts to release 1.0, are listed in
 The project's own checks (`make -k signoff` runs them beside the command,
 and flat timing and the timing-view check after it) cover the floorplan and
 scan targets, feed taps, the partitions' rails from the GDS, clock arrival at
-port registers, the simulator's bench with the RTL checkers, flat timing at
+port registers, the simulator's bench with the RTL checkers, the ring
+crossing's unit bench, flat timing at
 both corners in every mode on sign-off's extraction, the bound of the
 partition's timing views against flat timing, scan shift through every
 chain, the four-state reset check and the domain-off run. Each of them is
@@ -305,11 +408,10 @@ Not signed off, or standing as a listed miss:
 
 ## RTL freeze
 
-The RTL is frozen at commit e2c4b37, the last commit that changed `rtl/`. The
-runs since then called for no RTL change: every fault that they found lay in
-the floorplan, the flow, the constraints or the bench. From here on an RTL
-change needs a reason from a report, a review or a failing test, and CI
-checks coverage.
+The RTL was frozen at commit e2c4b37. Each RTL change since then answers a
+report, a review or a failing test: release 1.2's clock gates, rings and SRAM
+captures for power (commits 1636901 and 5d3a0f4), and release 1.3's ring
+crossing (commit c5110ea). CI checks coverage.
 
 ## Layout of the repository
 
