@@ -199,8 +199,8 @@ Settings snapshot
 When the top accepts a field's estimate header, the core requests a snapshot
 of the weights and code chips. The ring domain copies the registers into a hold
 register, then acknowledges. The copy is taken at the third rising edge of
-ring_clk after the clk edge that follows the header's acceptance, or at the
-fourth for a request close to an edge. A write that takes effect at the same
+ring_clk after the second clk edge that follows the header's acceptance, or at
+the fourth for a request close to an edge. A write that takes effect at the same
 edge is not in the copy.
 The core loads the held copy once it sees the acknowledge, and the field keeps
 it. Whether a ring write that is in flight during the snapshot lands in the
