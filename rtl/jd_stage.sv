@@ -521,15 +521,18 @@ module jd_stage #(
   logic        snapshot_request;
   logic        snapshot_acknowledge;
   logic [15:0] snapshot;
+  logic        ring_released;
 
   jd_stage_status u_status (
     .clk                  (clk),
     .reset_n              (core_reset_n),
+    .ring_reset_n         (ring_rst_n),
     .field_completed      (field_completed),
     .saturated            (saturated),
     .snapshot_request     (snapshot_request),
     .snapshot_acknowledge (snapshot_acknowledge),
-    .snapshot             (snapshot)
+    .snapshot             (snapshot),
+    .ring_released        (ring_released)
   );
 
   jd_stage_ring u_ring (
@@ -542,7 +545,8 @@ module jd_stage #(
     .ring_out_data        (ring_out_data),
     .snapshot_request     (snapshot_request),
     .snapshot_acknowledge (snapshot_acknowledge),
-    .snapshot             (snapshot)
+    .snapshot             (snapshot),
+    .ring_released        (ring_released)
   );
 
 endmodule

@@ -10,7 +10,8 @@ module jd_stage_ring (
 
   output logic        snapshot_request,
   input  logic        snapshot_acknowledge,
-  input  logic [15:0] snapshot
+  input  logic [15:0] snapshot,
+  input  logic        ring_released
 );
 
   // frame position, counted from the ring reset
@@ -74,8 +75,18 @@ module jd_stage_ring (
     end
   end
 
-  // status copy by request and acknowledge
+  // status copy by request and acknowledge; out of reset the next request
+  // waits until the core side reports the release (released) and holds no
+  // acknowledge, so no acknowledge is taken for a request it sampled before
   logic acknowledge_synced;
+  logic released;
+
+  jd_sync u_released_sync (
+    .clk      (ring_clk),
+    .rst_n    (reset_n),
+    .data_in  (ring_released),
+    .data_out (released)
+  );
 
   jd_sync u_acknowledge_sync (
     .clk      (ring_clk),
@@ -93,7 +104,7 @@ module jd_stage_ring (
       snapshot_request <= 1'b0;
       fields_copy <= snapshot[7:0];
       saturations_copy <= snapshot[15:8];
-    end else if (!snapshot_request && !acknowledge_synced) begin
+    end else if (!snapshot_request && !acknowledge_synced && released) begin
       snapshot_request <= 1'b1;
     end
   end

@@ -82,6 +82,7 @@ module jd_top #(
   logic         snapshot_loaded;
   logic         snapshot_request;
   logic         snapshot_acknowledge;
+  logic         ring_core_released;
   logic [543:0] snapshot_hold;
   logic [543:0] settings;
   logic         builder_done;
@@ -121,6 +122,7 @@ module jd_top #(
     .loaded           (snapshot_loaded),
     .request          (snapshot_request),
     .ring_acknowledge (snapshot_acknowledge),
+    .ring_core_released (ring_core_released),
     .hold_data        (snapshot_hold),
     .settings         (settings)
   );
@@ -193,6 +195,7 @@ module jd_top #(
   logic       detach_request;
   logic       ring_joined;
   logic       ring_release;
+  logic       ring_bypassed;
   logic       joined;
   logic       admit_parity;
   logic [5:0] shift_by_parity;
@@ -213,7 +216,7 @@ module jd_top #(
     .attach_request (attach_request),
     .detach_request (detach_request),
     .ring_joined    (ring_joined),
-    .ring_attached  (ring_release),
+    .ring_bypassed  (ring_bypassed),
     .joined         (joined)
   );
 
@@ -634,6 +637,7 @@ module jd_top #(
   jd_top_ring_node u_ring_node (
     .ring_clk             (ring_clk),
     .ring_rst_n           (ring_domain_rst_n),
+    .core_rst_n           (rst_n),
     .scan_en              (scan_en),
     .ring_in_valid        (ring_in_valid),
     .ring_in_data         (ring_in_data),
@@ -644,7 +648,8 @@ module jd_top #(
     .snapshot_hold        (snapshot_hold),
     .status_request       (status_request),
     .status_acknowledge   (status_acknowledge),
-    .status_hold          (status_hold)
+    .status_hold          (status_hold),
+    .core_released        (ring_core_released)
   );
 
   jd_top_ring_bypass u_ring_bypass (
@@ -654,6 +659,7 @@ module jd_top #(
     .detach_request (detach_request),
     .joined         (ring_joined),
     .ring_release   (ring_release),
+    .bypassed       (ring_bypassed),
     .stage2_valid   (s2_ring_valid),
     .stage2_data    (s2_ring_data),
     .stage4_valid   (s4_ring_valid_clamped),
@@ -751,6 +757,7 @@ module jd_top #(
     .estimate_framing_error (estimate_framing_error),
     .request                (status_request),
     .ring_acknowledge       (status_acknowledge),
+    .ring_core_released     (ring_core_released),
     .hold                   (status_hold)
   );
 

@@ -14,7 +14,7 @@ module jd_top_power_seq (
   output logic attach_request,
   output logic detach_request,
   input  logic ring_joined,
-  input  logic ring_attached,
+  input  logic ring_bypassed,
   output logic joined
 );
 
@@ -35,7 +35,7 @@ module jd_top_power_seq (
   state_t     state;
   logic [3:0] count;
   logic       request_q;
-  logic       attached;
+  logic       bypassed;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -52,18 +52,21 @@ module jd_top_power_seq (
     .data_out (joined)
   );
 
-  jd_sync u_attached_sync (
+  jd_sync u_bypassed_sync (
     .clk      (clk),
     .rst_n    (rst_n),
-    .data_in  (ring_attached),
-    .data_out (attached)
+    .data_in  (ring_bypassed),
+    .data_out (bypassed)
   );
 
   // Out of reset the stages stay isolated and held, and both ring requests are
   // low, which the ring bypass reads as "stay as you are". The ring domain acts
   // on each request alone, so the two never have to arrive together. A request
   // rises at least two cycles after the other fell, longer than the bound on
-  // either crossing path, so the ring never sees both high.
+  // either crossing path, so the ring never sees both high. The power-down ends
+  // only on the bypass's report, and the detach request rises only once that
+  // report is seen low, so a report from before a reset is never taken for one
+  // given to this request.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= SETTLE;
@@ -97,14 +100,15 @@ module jd_top_power_seq (
           end
         end
         DOWN_DETACH: begin
-          count <= count + 4'd1;
-          if (count == 4'd1) begin
+          if (count != 4'd1) begin
+            count <= count + 4'd1;
+          end else if (!bypassed) begin
             detach_request <= 1'b1;
             state <= DOWN_BYPASS;
           end
         end
         DOWN_BYPASS: begin
-          if (!attached) begin
+          if (bypassed) begin
             isolate <= 1'b1;
             core_release <= 1'b0;
             state <= DOWN_ACK;

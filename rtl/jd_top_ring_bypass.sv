@@ -6,6 +6,7 @@ module jd_top_ring_bypass (
   input  logic       detach_request,
   output logic       joined,
   output logic       ring_release,
+  output logic       bypassed,
 
   input  logic       stage2_valid,
   input  logic [7:0] stage2_data,
@@ -61,27 +62,37 @@ module jd_top_ring_bypass (
 
   assign gap = !stage2_valid && (beat == 2'd0) && (idle_history == 4'd0);
 
-  // The release rises before the join and falls after it, so it also reports
-  // whether stages 3 and 4 are still on the ring. Every move rests on one
-  // synchronized request, and with both low the bypass stays where it is.
+  // The release rises before the join and falls after it. Every move rests on
+  // one synchronized request, and with both low the bypass stays where it is.
+  // bypassed reports "bypassed, with the detach request seen": it rises only
+  // in BYPASSED with detach high and falls as the bypass leaves BYPASSED or
+  // sees detach low, so the core never takes it for a detach request that the
+  // ring domain has not seen. The detach request rises only after the attach
+  // request fell, so once bypassed is high no attach request is still on its
+  // way in, and the bypass stays in BYPASSED until the next attach request.
   always_ff @(posedge ring_clk or negedge ring_rst_n) begin
     if (!ring_rst_n) begin
       state <= BYPASSED;
       joined <= 1'b0;
       ring_release <= 1'b0;
+      bypassed <= 1'b0;
       wait_count <= '0;
     end else begin
       case (state)
         BYPASSED: begin
           if (attach) begin
             ring_release <= 1'b1;
+            bypassed <= 1'b0;
             wait_count <= '0;
             state <= RELEASING;
+          end else begin
+            bypassed <= detach;
           end
         end
         RELEASING: begin
           if (detach) begin
             ring_release <= 1'b0;
+            bypassed <= 1'b1;
             state <= BYPASSED;
           end else if (wait_count != 2'd3) begin
             wait_count <= wait_count + 2'd1;
@@ -98,9 +109,11 @@ module jd_top_ring_bypass (
         end
         DETACHING: begin
           ring_release <= 1'b0;
+          bypassed <= detach;
           state <= BYPASSED;
         end
         default: begin
+          bypassed <= 1'b0;
           state <= BYPASSED;
         end
       endcase

@@ -1,6 +1,7 @@
 module jd_top_ring_node (
   input  logic         ring_clk,
   input  logic         ring_rst_n,
+  input  logic         core_rst_n,
   input  logic         scan_en,
 
   input  logic         ring_in_valid,
@@ -14,7 +15,9 @@ module jd_top_ring_node (
 
   input  logic         status_request,
   output logic         status_acknowledge,
-  input  logic [20:0]  status_hold
+  input  logic [20:0]  status_hold,
+
+  output logic         core_released
 );
 
   localparam logic [4:0] ADDRESS = 5'd16;
@@ -104,8 +107,28 @@ module jd_top_ring_node (
     assign settings[b] = value;
   end
 
+  // The core can be reset alone, in the middle of a handshake that the ring
+  // domain has already sampled. core_released falls at once with rst_n and
+  // rises at the second ring_clk edge after its release. While it is low,
+  // both handshakes are held clear: no copy, no acknowledge, and the request
+  // synchronizers, which sample the cleared request, are flushed. The core
+  // issues no request until it has seen core_released high, so every
+  // acknowledge answers a request that the ring domain saw after the reset.
+  logic core_reset_first;
+
+  always_ff @(posedge ring_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      core_reset_first <= 1'b0;
+      core_released <= 1'b0;
+    end else begin
+      core_reset_first <= 1'b1;
+      core_released <= core_reset_first;
+    end
+  end
+
   // core status copy
   logic        status_seen;
+  logic        status_capture;
   logic [20:0] status_copy;
 
   jd_sync u_status_sync (
@@ -115,14 +138,16 @@ module jd_top_ring_node (
     .data_out (status_seen)
   );
 
+  assign status_capture = status_seen && !status_acknowledge && core_released;
+
   always_ff @(posedge ring_clk or negedge ring_rst_n) begin
     if (!ring_rst_n) begin
       status_acknowledge <= 1'b0;
       status_copy <= '0;
-    end else if (status_seen && !status_acknowledge) begin
+    end else if (status_capture) begin
       status_acknowledge <= 1'b1;
       status_copy <= status_hold;
-    end else if (!status_seen) begin
+    end else if (!status_seen || !core_released) begin
       status_acknowledge <= 1'b0;
     end
   end
@@ -167,14 +192,14 @@ module jd_top_ring_node (
     .data_out (snapshot_seen)
   );
 
-  assign snapshot_capture = snapshot_seen && !snapshot_acknowledge;
+  assign snapshot_capture = snapshot_seen && !snapshot_acknowledge && core_released;
 
   always_ff @(posedge ring_clk or negedge ring_rst_n) begin
     if (!ring_rst_n) begin
       snapshot_acknowledge <= 1'b0;
     end else if (snapshot_capture) begin
       snapshot_acknowledge <= 1'b1;
-    end else if (!snapshot_seen) begin
+    end else if (!snapshot_seen || !core_released) begin
       snapshot_acknowledge <= 1'b0;
     end
   end

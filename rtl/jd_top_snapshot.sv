@@ -11,6 +11,7 @@ module jd_top_snapshot #(
 
   output logic             request,
   input  logic             ring_acknowledge,
+  input  logic             ring_core_released,
   input  logic [WIDTH-1:0] hold_data,
 
   output logic [WIDTH-1:0] settings
@@ -26,6 +27,7 @@ module jd_top_snapshot #(
   state_t     state;
   logic [1:0] settle_count;
   logic       acknowledge;
+  logic       released;
   logic       load;
   logic       copy_clk;
 
@@ -36,7 +38,17 @@ module jd_top_snapshot #(
     .data_out (acknowledge)
   );
 
-  // the ring side may still hold an acknowledge from before a core reset
+  jd_sync u_released_sync (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .data_in  (ring_core_released),
+    .data_out (released)
+  );
+
+  // Out of reset the unit issues no request until the ring domain reports the
+  // reset's release (released) and holds no acknowledge. Until that report the
+  // ring domain takes no copy, so no acknowledge answers a request that it
+  // sampled before the reset.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= SETTLE;
@@ -66,7 +78,7 @@ module jd_top_snapshot #(
           end
         end
         WAIT_DROP: begin
-          if (!acknowledge) begin
+          if (!acknowledge && released) begin
             state <= IDLE;
           end
         end

@@ -12,6 +12,7 @@ module jd_top_status (
 
   output logic        request,
   input  logic        ring_acknowledge,
+  input  logic        ring_core_released,
   output logic [20:0] hold
 );
 
@@ -25,6 +26,7 @@ module jd_top_status (
   state_t     state;
   logic [1:0] settle_count;
   logic       acknowledge;
+  logic       released;
   logic [7:0] fields_sent;
   logic [7:0] two_stage_fields;
   logic [1:0] framing;
@@ -53,7 +55,16 @@ module jd_top_status (
     .data_out (acknowledge)
   );
 
-  // the hold changes only between handshakes
+  jd_sync u_released_sync (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .data_in  (ring_core_released),
+    .data_out (released)
+  );
+
+  // The hold changes only between handshakes. Out of reset the unit issues no
+  // request until the ring domain reports the reset's release (released) and
+  // holds no acknowledge, so no copy is taken while the hold changes.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= SETTLE;
@@ -78,7 +89,7 @@ module jd_top_status (
           end
         end
         WAIT_DROP: begin
-          if (!acknowledge) begin
+          if (!acknowledge && released) begin
             state <= IDLE;
           end
         end

@@ -123,7 +123,7 @@ load_ff = 50
 scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
 modes = ["func4", "func2"]
-reason = "asserted asynchronously, released through jd_reset_sync in each clock domain"
+reason = "asserted asynchronously, released through jd_reset_sync in each clock domain; ring_rst_n also clears u_status's two-flop chain on clk, whose end is ring_released"
 
 [[crossing]]
 scheme = "other"
@@ -146,6 +146,11 @@ reason = "request of the status copy, into u_status.u_request_sync"
 scheme = "synchroniser"
 from = ["u_status.snapshot_acknowledge"]
 reason = "acknowledge of the status copy, into u_ring.u_acknowledge_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_status.ring_released"]
+reason = "release of the ring reset as the core side saw it, into u_ring.u_released_sync; the ring side requests again only once it is high"
 
 [[crossing]]
 scheme = "qualified"
