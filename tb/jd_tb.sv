@@ -429,6 +429,28 @@ module jd_tb;
       end
   endfunction
 
+  // rising edges of ring_clk, numbered from the first at RING_PHASE_NS
+  function automatic int ring_edge_at(realtime time_ns);
+    longint offset;
+    offset = longint'(time_ns * 1000.0) - longint'(RING_PHASE_NS * 1000.0);
+    if (offset < 0) return -1;
+    return int'(offset / longint'(2000.0 * RING_HALF_NS));
+  endfunction
+
+  function automatic realtime ring_edge_time(int edge_index);
+    return RING_PHASE_NS + 2.0 * RING_HALF_NS * edge_index;
+  endfunction
+
+  // The interface does not say whether a write takes effect at the edge that takes its last beat into the top
+  // node or at the next one, so a copy is predicted for each, with the same choice for every write.
+  function automatic settings_t settings_at_copy(int copy_edge, int write_latency);
+    settings_t settings;
+    settings = reset_settings();
+    foreach (setting_events[index])
+      if (ring_edge_at(setting_events[index].time_ns) + write_latency < copy_edge) settings = apply_event(settings, setting_events[index]);
+    return settings;
+  endfunction
+
   // status expectations since the last core reset
   int completed_since_reset = 0;
   int two_stage_low = 0;
@@ -494,6 +516,74 @@ module jd_tb;
   logic [63:0] out_words [SYMBOL_WORDS];
   int out_word = 0;
 
+  // the field after a core reset that cut a snapshot request: its own copy, never the one the reset cut
+  int snapshot_field = -1;
+  int cut_sample_edge = 0;
+  int snapshots_checked = 0;
+
+  function automatic bit same_output(int index, result_t result, logic [63:0] words [SYMBOL_WORDS]);
+    int first;
+    if (fields[index].four_allowed && words_differing(result.words4, words, first) == 0) return 1'b1;
+    if (fields[index].two_allowed && words_differing(result.words2, words, first) == 0) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // The copy is taken at the third ring_clk edge after the request rises, or at the fourth when the request
+  // rises within 1 ns of an edge. An edge up to 0.5 ns before it counts as the sampling edge, so the fourth covers it.
+  // The cut request was placed well inside a cycle, so its copy edge is known.
+  function automatic void check_snapshot(int index);
+    realtime request_time;
+    int own_edge;
+    int own_count;
+    settings_t own [4];
+    settings_t stale [2];
+    result_t own_result [4];
+    result_t stale_result [2];
+    int own_match;
+    int stale_match;
+    int first;
+    string next_text;
+    request_time = fields[index].header_time + 2.0 * clk_period;
+    own_edge = ring_edge_at(request_time - 0.5) + 1;
+    own_count = (ring_edge_time(own_edge) - request_time < 1.0) ? 4 : 2;
+    for (int copy = 0; copy < own_count; copy++) begin
+      own[copy] = settings_at_copy(own_edge + 2 + copy / 2, 1 + copy % 2);
+      own_result[copy] = model.run(fields[index].data, own[copy]);
+    end
+    for (int copy = 0; copy < 2; copy++) begin
+      stale[copy] = settings_at_copy(cut_sample_edge + 2, 1 + copy);
+      stale_result[copy] = model.run(fields[index].data, stale[copy]);
+    end
+
+    for (int copy = 0; copy < own_count; copy++)
+      for (int other = 0; other < 2; other++) begin
+        bit alike;
+        alike = fields[index].four_allowed && words_differing(own_result[copy].words4, stale_result[other].words4, first) == 0;
+        alike = alike || (fields[index].two_allowed && words_differing(own_result[copy].words2, stale_result[other].words2, first) == 0);
+        if (alike)
+          fail($sformatf("field %0d gives the same output with its own settings copy (w1 %h) as with the cut snapshot's (w1 %h), so the check is empty",
+                         index, own[copy].weight[0], stale[other].weight[0]));
+      end
+    if (stopped) return;
+
+    own_match = -1;
+    for (int copy = 0; copy < own_count; copy++) if (own_match < 0 && same_output(index, own_result[copy], out_words)) own_match = copy;
+    stale_match = -1;
+    for (int copy = 0; copy < 2; copy++) if (stale_match < 0 && same_output(index, stale_result[copy], out_words)) stale_match = copy;
+    if (own_match < 0 && stale_match >= 0)
+      fail($sformatf("field %0d ran with the stale settings copy (w1 %h) of the snapshot request that the core reset cut; its own copy at the ring_clk edge of %0.1f ns holds w1 %h",
+                     index, stale[stale_match].weight[0], ring_edge_time(own_edge + 2), own[0].weight[0]));
+    else if (own_match < 0)
+      fail($sformatf("field %0d ran with neither its own settings copy (w1 %h or %h) nor the cut snapshot's (w1 %h)",
+                     index, own[0].weight[0], own[1].weight[0], stale[0].weight[0]));
+    if (stopped) return;
+    snapshots_checked++;
+    next_text = "";
+    if (own_count == 4) next_text = " or the next";
+    $display("[%0.0f ns] field %0d took its own settings copy of the ring_clk edge at %0.1f ns%s (w1 %h), not the cut one (w1 %h)",
+             $realtime, index, ring_edge_time(own_edge + 2), next_text, own[own_match].weight[0], stale[0].weight[0]);
+  endfunction
+
   function automatic void score_field();
     int index;
     int best_count;
@@ -510,6 +600,8 @@ module jd_tb;
       fail($sformatf("an output field arrived with no complete input field behind it (field %0d)", index));
       return;
     end
+    if (index == snapshot_field) check_snapshot(index);
+    if (stopped) return;
     find_candidates(fields[index].header_time);
     best_count = SYMBOL_WORDS + 1;
     best_first = -1;
@@ -710,6 +802,15 @@ module jd_tb;
     return make_frame(17, 1, 3, 8'ha5);
   endfunction
 
+  // w1 rewritten by frames back to back, so that a write takes effect every third ring_clk cycle
+  bit weight_sweep = 1'b0;
+  int sweep_writes = 0;
+
+  function automatic frame_t sweep_frame();
+    sweep_writes++;
+    return make_frame(TOP_NODE, 2, 0, 8'h60 + (sweep_writes * 29) % 144);
+  endfunction
+
   always @(posedge ring_clk) begin : ring_master
     if (!ring_rst_n) begin
       ring_in_valid <= 1'b0;
@@ -728,7 +829,8 @@ module jd_tb;
         record_setting(int'(ring_current.beat1), int'(ring_current.beat2));
     end else begin
       if (ring_gap > 0) ring_gap--;
-      if (ring_gap == 0 && send_queue.size() == 0 && ring_saturate) send_queue.push_back(saturating_frame());
+      if (ring_gap == 0 && send_queue.size() == 0 && weight_sweep) send_queue.push_back(sweep_frame());
+      else if (ring_gap == 0 && send_queue.size() == 0 && ring_saturate) send_queue.push_back(saturating_frame());
       else if (ring_gap == 0 && send_queue.size() == 0 && ring_traffic != 0) send_queue.push_back(background_frame());
       if (ring_gap == 0 && send_queue.size() > 0) begin
         ring_current = send_queue.pop_front();
@@ -737,7 +839,7 @@ module jd_tb;
         ring_in_valid <= 1'b1;
         ring_in_data <= ring_current.beat0;
         ring_beat = 1;
-        if (ring_saturate) ring_gap = 0;
+        if (ring_saturate || weight_sweep) ring_gap = 0;
         else if (ring_traffic != 0 && send_queue.size() == 0) ring_gap = timing_chance(30) ? 0 : timing_draw(1, 12);
         else ring_gap = timing_draw(0, 2);
       end else begin
@@ -985,10 +1087,8 @@ module jd_tb;
   endtask
 
   // resets
-  task automatic core_reset(input int hold_cycles);
+  function automatic void assert_core_reset();
     int restart;
-    @(posedge clk);
-    #(clk_period * 0.37);
     if (four_since < 0.0) core_reset_unsettled = 1'b1;
     if (core_reset_unsettled) unsettled_until = 1.0e15;
     if (bypassed_since >= 0.0) bypass_kept = 1'b1;
@@ -1013,13 +1113,22 @@ module jd_tb;
     clear_status();
     smp_first_cycle = -1;
     est_first_cycle = -1;
+  endfunction
 
-    repeat (hold_cycles) @(posedge clk);
-    #(clk_period * 0.58);
+  function automatic void release_core_reset();
     rst_n = 1'b1;
     release_cycle = cycle;
     if (core_reset_unsettled) unsettled_until = $realtime + SETTLE_NS;
     core_reset_unsettled = 1'b0;
+  endfunction
+
+  task automatic core_reset(input int hold_cycles);
+    @(posedge clk);
+    #(clk_period * 0.37);
+    assert_core_reset();
+    repeat (hold_cycles) @(posedge clk);
+    #(clk_period * 0.58);
+    release_core_reset();
   endtask
 
   // what the bench knows of the ring when ring_rst_n falls
@@ -1608,6 +1717,9 @@ module jd_tb;
   // and the next header waits until the write is well clear of the snapshot window.
   task automatic test_snapshot_reset();
     int delays [5] = '{4, 10, 16, 19, 22};
+    real cut_offsets [3] = '{1.4, 30.0, 6.0};
+    real cut_pulses [3] = '{2.4, 2.4, 0.0};
+    int cut_holds [3] = '{0, 0, 4};
     int next;
     int first_difference;
     logic [7:0] weight;
@@ -1616,7 +1728,7 @@ module jd_tb;
     result_t fresh;
     result_t stale;
     watchdog_ns = 1500000.0;
-    minimum_fields = 5;
+    minimum_fields = 9;
     minimum_frames = 100;
     sym_ready_percent = 90;
     start_four_stage();
@@ -1651,7 +1763,108 @@ module jd_tb;
       if (!same_settings(fields[next].settings, written))
         fail($sformatf("field %0d after the core reset did not run with weight %0d set to %h", next, round % 4, weight));
     end
+
+    // short pulses and resets of a few cycles just after the edge that samples a request
+    ring_traffic = 0;
+    est_gap_percent = 0;
+    while (send_queue.size() > 0 || flight.size() > 0 || ring_beat != 0) @(posedge ring_clk);
+    repeat (16) @(posedge ring_clk);
+    foreach (cut_offsets[round]) snapshot_cut(cut_offsets[round], cut_pulses[round], cut_holds[round]);
+    if (snapshots_checked != $size(cut_offsets))
+      fail($sformatf("only %0d of %0d fields after a cut snapshot were checked", snapshots_checked, $size(cut_offsets)));
+    est_gap_percent = 5;
+    ring_traffic = 1;
     check_status();
+  endtask
+
+  // A core reset falls just after the ring_clk edge that samples the snapshot request of one field, while w1 is
+  // rewritten back to back. The sources offer the next field from the release on, and its copy is checked.
+  task automatic snapshot_cut(input real offset_ns, input real pulse_ns, input int hold_cycles);
+    int cut;
+    int next;
+    int sample_edge;
+    int next_edge;
+    int first_sweep;
+    int cycles;
+    realtime offer_time;
+    realtime request_time;
+    realtime margin;
+    realtime fall_time;
+    realtime release_time;
+    cut = field_count;
+    next = cut + 1;
+    est_pause_field = cut;
+    smp_pause_field = next;
+    smp_pause_word = 0;
+    add_fields(2, 16);
+
+    // plan the header's clk edge so that its request rises well inside a ring_clk cycle
+    @(negedge clk);
+    offer_time = $realtime + 60.5 * clk_period;
+    forever begin
+      request_time = offer_time + 3.0 * clk_period;
+      margin = ring_edge_time(ring_edge_at(request_time) + 1) - request_time;
+      if (margin >= 12.0 && margin <= 30.0) break;
+      offer_time += clk_period;
+    end
+    sample_edge = ring_edge_at(request_time) + 1;
+
+    // The sweep starts two writes ahead. A write's last beat goes out one edge after the sampling edge, so no
+    // write is in flight at the cut copy and that one lands between the cut copy and the next field's copy.
+    if (ring_beat != 0 || ring_gap != 0 || ring_hold_off != 0 || send_queue.size() != 0)
+      fail("the ring is not idle before the weight sweep");
+    #(ring_edge_time(sample_edge - 8) + 1.0 - $realtime);
+    first_sweep = setting_events.size();
+    weight_sweep = 1'b1;
+    #(offer_time - 0.5 * clk_period - $realtime);
+    if (est_ready !== 1'b1) fail($sformatf("est_ready is low while the header of field %0d waits", cut));
+    est_pause_field = -1;
+    while (fields[cut].header_time < 0.0 && !stopped) @(negedge clk);
+    if (fields[cut].header_time != offer_time + clk_period)
+      fail($sformatf("the header of field %0d was taken at %0.1f ns, the bench planned %0.1f ns", cut,
+                     fields[cut].header_time, offer_time + clk_period));
+    if (ring_edge_at(setting_events[first_sweep].time_ns) != sample_edge - 5)
+      fail("the weight sweep is out of step with the snapshot request");
+
+    // the reset keeps clear of clk edges, so that no simulator orders it against one
+    fall_time = ring_edge_time(sample_edge) + offset_ns;
+    for (int attempt = 0; attempt < 8; attempt++) begin
+      realtime fall_phase;
+      realtime rise_phase;
+      fall_phase = fall_time - clk_period * (0.5 + $floor(fall_time / clk_period - 0.5));
+      rise_phase = fall_phase + pulse_ns - clk_period * $floor((fall_phase + pulse_ns) / clk_period);
+      if (fall_phase > 0.5 && fall_phase < clk_period - 0.5 && (hold_cycles > 0 || (rise_phase > 0.5 && rise_phase < clk_period - 0.5))) break;
+      fall_time += 0.7;
+    end
+    #(fall_time - $realtime);
+    snapshot_field = next;
+    cut_sample_edge = sample_edge;
+    assert_core_reset();
+    smp_pause_field = -1;
+    if (hold_cycles == 0) #(pulse_ns);
+    else begin
+      repeat (hold_cycles) @(posedge clk);
+      #(clk_period * 0.58);
+    end
+    release_core_reset();
+    release_time = $realtime;
+    $display("[%0.0f ns] core reset of %0.1f ns, %0.1f ns after the ring_clk edge that sampled the request of field %0d",
+             $realtime, release_time - fall_time, fall_time - ring_edge_time(sample_edge), cut);
+
+    // the sweep runs past the next field's latest copy edge
+    cycles = 0;
+    while (fields[next].header_time < 0.0 && !stopped) begin
+      @(negedge clk);
+      cycles++;
+      if (cycles > 4000) fail($sformatf("the header of field %0d was not taken after the core reset", next));
+    end
+    next_edge = ring_edge_at(fields[next].header_time + 2.0 * clk_period - 0.5) + 1;
+    $display("[%0.0f ns] header of field %0d taken %0.1f ns after the release, its request sampled %0d ring_clk edges after the cut one",
+             $realtime, next, fields[next].header_time - release_time, next_edge - sample_edge);
+    #(ring_edge_time(next_edge + 4) + 1.0 - $realtime);
+    weight_sweep = 1'b0;
+    wait_all_outputs(40000);
+    snapshot_field = -1;
   endtask
 
   task automatic test_stall();
