@@ -149,7 +149,8 @@ first beat no earlier than the fourth rising edge of ring_clk after ring_rst_n
 rises, since a release close to an edge is taken one edge later. ring_clk may
 stop while ring_rst_n is held low. A field whose estimate header is accepted
 meanwhile waits until the ring domain is released, and takes the reset
-settings.
+settings. A power-down waits in the same way, and after a core reset the next
+estimate header is taken only once ring_clk has run for two cycles.
 
 A core reset alone clears the datapath, every field in the block and the
 status counters, while the ring keeps running and the settings stay. A ring

@@ -178,8 +178,9 @@ address     rw   reset meaning
 
 Bits not listed read 0. Registers 0x80 to 0x83 hold the core's status, copied
 into the ring domain by a request and acknowledge that repeats without pause,
-so a read shows a value at most 2 us old. A core reset clears them, a ring
-reset clears the copy until the next update.
+so a read shows a value at most 2 us old. A core reset clears the counters
+and sticky bits, which the copy shows from its next update. A ring reset
+clears the copy until the next update.
 
 Stage node registers (addresses 17 to 20):
 
@@ -225,9 +226,13 @@ core reset and bypassed whenever both signals are high.
 Power-down: pwr_off_req rises. The top admits no new field and waits until the
 last stage has delivered every admitted field. It then drops its attach
 request and raises its detach request to the ring domain, which bypasses
-stages 3 and 4 at a gap (see below) and reports the bypass. The top then
-asserts isolation, holds the core and ring resets of stages 3 and 4 and raises
-pwr_off_ack. Fields admitted from then on run in two-stage mode and are
+stages 3 and 4 at a gap (see below) and reports the bypass. The report rises
+only once the ring domain has seen the detach request, and the detach request
+rises only while the top sees the report low, so a report given before a reset
+is never taken for this one. The top then asserts isolation, holds the core
+and ring resets of stages 3 and 4 and raises pwr_off_ack. The power-down
+therefore needs the ring domain out of reset, and waits while ring_rst_n is
+held low. Fields admitted from then on run in two-stage mode and are
 counted in register 0x81.
 
 Power-up: pwr_off_req falls. The top stops admission and drains the chain of
@@ -274,7 +279,10 @@ domain joins them again at the next gap. Until then four-stage admission is
 not allowed, so a field admitted in that time runs in two-stage mode after the
 chain has drained, and is counted in register 0x81. The next field whose
 estimate header is accepted takes the reset settings. The datapath keeps
-running and fields already accepted keep their settings.
+running and fields already accepted keep their settings. A stage's status copy
+(stage registers 0x01 and 0x02) resumes once the stage's core side has seen
+the release, two clk edges after ring_rst_n rises, so no copy requested before
+the reset is taken.
 
 While a reset is asserted, and until its synchronizer releases the logic, no
 port of that clock domain accepts a transfer: ready outputs are low, valid
@@ -287,7 +295,12 @@ out and without sym_last. The decoder must drop that part of a field.
 
 A core reset during the settings snapshot ends the handshake. The next
 field's snapshot is requested afresh and holds every ring write that took
-effect before the ring domain saw the new request. With scan_mode high the resets pass
+effect before the ring domain saw the new request. The ring domain takes no
+copy for the core from the assertion of rst_n until the second rising edge of
+ring_clk after its release, so a request that it sampled before the reset is
+dropped. The estimate port takes the next header only after the core has seen
+that release, and the copy is then taken as given under Settings snapshot. The
+status copy of registers 0x80 to 0x83 resumes in the same way. With scan_mode high the resets pass
 around the synchronizers and act on every flop at once, so these rules hold
 from the reset's assertion to its release, even for a pulse shorter than one
 clock period. In functional use too, a pulse shorter than one clock period
