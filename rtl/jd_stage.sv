@@ -526,7 +526,7 @@ module jd_stage #(
   jd_stage_status u_status (
     .clk                  (clk),
     .reset_n              (core_reset_n),
-    .ring_reset_n         (ring_rst_n),
+    .ring_reset_n         (ring_reset_n),
     .field_completed      (field_completed),
     .saturated            (saturated),
     .snapshot_request     (snapshot_request),

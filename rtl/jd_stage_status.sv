@@ -31,8 +31,9 @@ module jd_stage_status (
   end
 
   // The ring side can be reset alone, in the middle of a handshake that this
-  // side has already sampled. ring_released falls at once with ring_rst_n and
-  // rises at the second clk edge after its release. While it is low the
+  // side has already sampled. ring_released falls at once with the ring
+  // domain's reset and rises at the second clk edge after that domain's
+  // release. While it is low the
   // handshake is held clear: no copy, no acknowledge, and the request
   // synchronizer, which samples the cleared request, is flushed. The ring side
   // issues no request until it has seen ring_released high, so every

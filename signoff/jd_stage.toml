@@ -123,7 +123,13 @@ load_ff = 50
 scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
 modes = ["func4", "func2"]
-reason = "asserted asynchronously, released through jd_reset_sync in each clock domain; ring_rst_n also clears u_status's two-flop chain on clk, whose end is ring_released"
+reason = "asserted asynchronously, released through jd_reset_sync in each clock domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_ring_reset.second_stage"]
+modes = ["func4", "func2"]
+reason = "the ring domain's reset, asserted at once through jd_reset_sync's clear and released at a ring_clk edge, clears u_status's two-flop chain on clk, whose end is ring_released"
 
 [[crossing]]
 scheme = "other"

@@ -155,7 +155,7 @@ scheme = "other"
 from = ["u_ring_bypass.ring_release"]
 to = ["u_stage3.ring_rst_n", "u_stage4.ring_rst_n"]
 modes = ["func4", "func2"]
-reason = "the ring bypass holds the ring reset of stages 3 and 4 behind an AND gate with ring_rst_n; in each partition the pin reaches only two-flop reset chains, jd_reset_sync on ring_clk and u_status's chain on clk, which the partition's sign-off checks as a reset scheme"
+reason = "the ring bypass holds the ring reset of stages 3 and 4 behind an AND gate with ring_rst_n; in each partition the pin reaches only jd_reset_sync, which the partition's sign-off checks as a reset scheme"
 
 # scan flops and chains are inserted by the layout flow
 [[inserted]]
