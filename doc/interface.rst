@@ -281,8 +281,8 @@ chain has drained, and is counted in register 0x81. The next field whose
 estimate header is accepted takes the reset settings. The datapath keeps
 running and fields already accepted keep their settings. A stage's status copy
 (stage registers 0x01 and 0x02) resumes once the stage's core side has seen
-the release, two clk edges after ring_rst_n rises, so no copy requested before
-the reset is taken.
+the release of the stage's ring domain, so no copy requested before the reset
+is taken.
 
 While a reset is asserted, and until its synchronizer releases the logic, no
 port of that clock domain accepts a transfer: ready outputs are low, valid

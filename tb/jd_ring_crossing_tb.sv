@@ -466,7 +466,7 @@ module jd_ring_crossing_tb;
   jd_stage_status u_stage_status (
     .clk                  (clk),
     .reset_n              (stage_core_reset_n),
-    .ring_reset_n         (stage_ring_rst_n),
+    .ring_reset_n         (stage_ring_reset_n),
     .field_completed      (field_completed),
     .saturated            (saturated),
     .snapshot_request     (stage_request),
