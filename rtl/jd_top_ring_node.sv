@@ -114,17 +114,12 @@ module jd_top_ring_node (
   // synchronizers, which sample the cleared request, are flushed. The core
   // issues no request until it has seen core_released high, so every
   // acknowledge answers a request that the ring domain saw after the reset.
-  logic core_reset_first;
-
-  always_ff @(posedge ring_clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
-      core_reset_first <= 1'b0;
-      core_released <= 1'b0;
-    end else begin
-      core_reset_first <= 1'b1;
-      core_released <= core_reset_first;
-    end
-  end
+  jd_reset_sync u_core_release (
+    .clk        (ring_clk),
+    .rst_n      (core_rst_n),
+    .scan_mode  (1'b0),
+    .rst_sync_n (core_released)
+  );
 
   // core status copy
   logic        status_seen;

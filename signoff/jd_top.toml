@@ -94,7 +94,7 @@ reason = "each partition releases both resets through its own jd_reset_sync, whi
 scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
 modes = ["func4", "func2"]
-reason = "asserted asynchronously, released through jd_reset_sync in each clock domain; rst_n also clears u_ring_node's two-flop chain on ring_clk, whose end is core_released"
+reason = "asserted asynchronously, released through jd_reset_sync in each clock domain; rst_n also clears u_ring_node.u_core_release on ring_clk, whose output is core_released"
 
 [[crossing]]
 scheme = "other"
@@ -120,7 +120,7 @@ reason = "held from the acknowledge until the request drops, and loaded through 
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ring_node.core_released"]
+from = ["u_ring_node.u_core_release.second_stage"]
 reason = "release of the core reset as the ring domain saw it, into u_snapshot.u_released_sync and u_status.u_released_sync; neither requests before it is high"
 
 # status copy from the core to the ring node
@@ -149,13 +149,6 @@ reason = "requests of the power sequencer, each into its own synchronizer, u_rin
 scheme = "synchroniser"
 from = ["u_ring_bypass.joined", "u_ring_bypass.bypassed"]
 reason = "state of the ring bypass, into u_power_seq.u_joined_sync and u_power_seq.u_bypassed_sync"
-
-[[crossing]]
-scheme = "other"
-from = ["u_ring_bypass.ring_release"]
-to = ["u_stage3.ring_rst_n", "u_stage4.ring_rst_n"]
-modes = ["func4", "func2"]
-reason = "the ring bypass holds the ring reset of stages 3 and 4 behind an AND gate with ring_rst_n; in each partition the pin reaches only jd_reset_sync, which the partition's sign-off checks as a reset scheme"
 
 # scan flops and chains are inserted by the layout flow
 [[inserted]]
