@@ -129,10 +129,10 @@ output stack  u_output0, u_output1   east end, one plain channel (29.76 um) from
 
 The matched filter, the largest block of the top, reads both response SRAMs
 and the input SRAMs. The floorplan leaves it the area between the response
-tier and the hub, as high as the band, but the placer is not held to it. In
-the present layout the filter stands over the input tier, and its cells in the
-tier's pin rows leave most of the top's global-route overflow at the ``smp_``
-pins. The channel under u_output0 is 24 rows high, because it also holds the
+tier and the hub, as high as the band. The placer is not held to it, and a
+small change of the netlist can move the filter over the input tier, where
+its cells in the tier's pin rows crowd the exit at the ``smp_`` pins. In the
+present layout it stands in its area. The channel under u_output0 is 24 rows high, because it also holds the
 output buffer between the SRAM pins and the ``sym_`` pins. The plain channel
 east of the output stack joins the channel between its SRAMs to the one below
 them.

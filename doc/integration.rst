@@ -328,10 +328,10 @@ stitched length in netlist simulation at both levels.
 ====== ========= ============= =========== ============
 chain  clock     per partition top's own   port to port
 ====== ========= ============= =========== ============
-0      clk       2,617         2,694       13,162
-1      clk       2,617         2,691       13,159
-2      clk       2,616         2,692       13,156
-3      ring_clk  50            1,163       1,363
+0      clk       2,618         2,694       13,166
+1      clk       2,617         2,694       13,162
+2      clk       2,617         2,693       13,161
+3      ring_clk  52            1,166       1,374
 ====== ========= ============= =========== ============
 
 The partition at the top
@@ -414,17 +414,16 @@ Known limits
   field takes about 11,900 cycles, more than the 11,574 that nine carriers
   allow, since the overlap of a field's last pass with the next field's first
   pass is not built.
-- The partition's placed utilization is 64.5% against its target of 63%,
-  within the 67% that its floorplan check allows, and its cell area 826,294
+- The partition's placed utilization is 64.4% against its target of 63%,
+  within the 67% that its floorplan check allows, and its cell area 825,640
   um2 against the specification's 823,000 um2. The top's placed cells
-  fill 60.7% of its free rows against 62%.
+  fill 60.6% of its free rows against 62%.
 - Global routing keeps part of each layer in reserve (65% of Metal2, 50% of
   Metal3, 15% of Metal4 and Metal5, 30% of Metal2 in the top's channels).
   Against those reduced capacities, the global route that the detailed router
-  starts from leaves 53 gcell edges over by 62 tracks in the top, at most 3 on
-  any edge, most of them in the input tier's pin rows at the ``smp_`` pins and
-  west of the output stack, and 3 edges over by 3 tracks in the partition. The
-  detailed router leaves no violation at either level.
+  starts from leaves 3 gcell edges over by 3 tracks in the top and 10 edges
+  over by 12 tracks in the partition, at most 2 on any edge. The detailed
+  router leaves no violation at either level.
 - Some figures rest on estimates. The static drop assumes ideal supplies at
   the taps and each partition at the power of its own run, and the power comes
   from one workload. The Liberty views of both levels leave out path

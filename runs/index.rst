@@ -159,12 +159,27 @@ own-15       6ce694b  both     own checks         +0.751 flat  0       +0.091 - 
 ci-17        b4c4c3f  both     CI from a clone    -            -       -      -            -            -                          (29 passed, 0 failed)
 rel-stage-7  b4c4c3f  jd_stage release, FAIL      +0.511 s/o   0       +0.114 -            0            listed goal alone          release.rst
 rel-top-6    b4c4c3f  jd_top   release, FAIL      +0.898 s/o   0       +0.091 -            0            listed rows alone          release.rst
+crossing-2   1177891  both     unit bench         -            -       -      -            -            fails on 8052d32's RTL     reset_handshakes.rst
+snapshot-1   1177891  jd_top   RTL bench          -            -       -      -            -            fails on 8052d32's RTL     reset_handshakes.rst
+clean-10     f0f4f36  both     make signoff, FAIL -            -       -      -            -            timing views, 8 arcs       reset_handshakes.rst
+sof-stage-16 f0f4f36  jd_stage sign-off, OPEN     +0.410 s/o   0       +0.095 124 tracks   0            828,160 um2, 45.28 mW      reset_handshakes.rst
+sof-top-23   f0f4f36  jd_top   sign-off, OPEN     +0.784 s/o   0       +0.091 9 tracks     0            978,670 um2, 218.54 mW     reset_handshakes.rst
+own-16       f0f4f36  both     own checks, FAIL   -            -       -      -            -            views 1.73 ns optimistic   reset_handshakes.rst
+clean-11     577b6bc  both     make signoff, FAIL -            -       -      -            -            top crossings, clocks      reset_handshakes.rst
+sof-stage-17 577b6bc  jd_stage sign-off, OPEN     +0.543 s/o   0       +0.099 12 tracks    0            825,640 um2, 45.05 mW      reset_handshakes.rst
+sof-top-24   577b6bc  jd_top   sign-off, FAIL     +0.795 s/o   0       +0.094 40 tracks    0            975,760 um2, 218.03 mW     reset_handshakes.rst
+own-17       577b6bc  both     own checks         -            -       -      -            -            timing checks not run      reset_handshakes.rst
+top-4        473a13c  jd_top   route, extracted   -            -       -      3 tracks     0            crossings, clocks pass     reset_handshakes.rst
+ci-18        473a13c  both     CI from a clone    -            -       -      -            -            -                          (29 passed, 0 failed)
+clean-12     473a13c  both     make signoff, OPEN -            -       -      -            -            release 1.4, clean clone   reset_handshakes.rst
+sof-stage-18 473a13c  jd_stage sign-off, OPEN     +0.543 s/o   0       +0.099 12 tracks    0            825,640 um2, 45.05 mW      reset_handshakes.rst
+sof-top-25   473a13c  jd_top   sign-off, OPEN     +0.767 s/o   0       +0.087 3 tracks     0            969,910 um2, 217.57 mW     reset_handshakes.rst
+own-18       473a13c  both     own checks         +0.762 flat  0       +0.087 -            -            clean-12, views bounded    reset_handshakes.rst
 ============ ======== ======== ================== ============ ======= ====== ============ ============ ========================== =======================
 
-RTL freeze: the RTL is frozen at commit e2c4b37, the last commit that
-changed ``rtl/``. None of the runs from stage-eco-1 on called for an RTL
-change; what they found lay in the floorplan, the flow, the constraints and
-the bench. CI checks coverage from here on.
+RTL freeze: the RTL was frozen at commit e2c4b37. The RTL changes since
+then are listed in the README under RTL freeze; none of the runs from
+stage-eco-1 to release 1.1 called for one. CI checks coverage from here on.
 
 From stage-eco-1 on, setup is at the slow corner and hold at the fast one.
 "s/o" marks a figure of the sign-off command; "flat" one of the project's flat

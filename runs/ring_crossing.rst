@@ -63,14 +63,14 @@ times on its monitor of the ring resets, beginning with::
 Review of the crossing
 ----------------------
 
-The new crossing was given to a reviewer who had no part in it, with the RTL,
-the interface chapter and the bench, and who simulated cases of their own
-with both resets, the four-phase handshake and skewed paths. The reviewer
-found the rule of the issue kept: no state of the ring bypass acts on both
-requests, the two never reach the ring high together, and a core reset alone
-left the ring joined in every case of a random run of 4,000 events in three
-seeds. Two weaknesses came out that the previous RTL has as well. They are
-listed and not mended here.
+A separate check of the new crossing, from the RTL, the interface chapter and
+the bench, simulated cases of its own with both resets, the four-phase
+handshake and skewed paths. It found the rule kept: no state of the ring
+bypass acts on both requests, the two never reach the ring high together, and
+a core reset alone left the ring joined in every case of a random run of
+4,000 events in three seeds. Two weaknesses came out that the previous RTL
+has as well. They were listed and not mended in release 1.3, and release 1.4
+mends them (``runs/reset_handshakes.rst``).
 
 ========================================== ========================================== =================================
 case                                       what goes wrong                            previous RTL
