@@ -10,6 +10,106 @@ the chip's power controller cuts when a slot carries eight codes or fewer.
 
 ![jd_top routed](runs/jd_top.png)
 
+## Release 1.4
+
+Release 1.4 is commit d422fa7. It mends two crossings that could take an
+answer given to an earlier request, and corrects the interface's count of
+the ring_clk edges to the settings copy. Its design files are those of
+commit 473a13c, and d422fa7 adds the figures that clean-12 wrote from a clean
+clone of 473a13c, which make does not read. Release 1.3 stays buildable from
+commit b4c4c3f.
+
+What changed from release 1.3, and why (`runs/reset_handshakes.rst` gives
+the cases, the tests and the runs):
+
+- A core reset just after the ring domain sampled a settings snapshot
+  request let the ring node finish that request after the reset, and the
+  next field loaded its copy. The top's status copy and the partition's
+  status copy, whose requesting side is the ring side, left reset the same
+  way. Each answering side now holds a two-flop chain that the requesting
+  side's reset clears, takes no copy and holds its acknowledge low while the
+  chain is low, and the requesting side raises no request until it sees the
+  chain high. After a core reset the next estimate header is taken about two
+  ring_clk cycles after the release.
+- The power sequencer took a low ring_release as the end of a power-down's
+  bypass, so after a ring reset alone during the drain, or a core reset that
+  cut an attach, the ring resets of stages 3 and 4 could be released with
+  pwr_off_req and pwr_off_ack high. The power-down now ends on the ring
+  bypass's report that it is bypassed with the detach request seen, and the
+  detach request rises only once that report is seen low. The power-down
+  therefore waits while ring_rst_n is held low.
+- The top's `snapshot_reset` run cuts a sampled snapshot request with core
+  resets and checks the next field against its own copy, and the crossing
+  unit bench (`make crossing`) sweeps both power-down cases and the three
+  handshakes. Both fail on release 1.3's RTL and pass now.
+- The interface counts the settings copy's ring_clk edges from the clk edge
+  that raises the request (the second after the header's acceptance), since
+  one request in six saw the copy one edge later than the old wording gave.
+
+| figure | goal | release 1.3 (clean-9) | release 1.4 (clean-12) |
+|---|---|---|---|
+| partition cell area | at most 823,000 um2 | 826,294 um2 | 825,640 um2 |
+| partition power, workload | at most 55.0 mW | 45.00 mW | 45.05 mW |
+| top power, workload, partitions included | at most 260.0 mW | 217.68 mW | 217.57 mW |
+| partition setup / hold slack | setup at least 0.40 ns | +0.511 / +0.114 ns | +0.543 / +0.099 ns |
+| top setup / hold slack | setup at least 0.40 ns | +0.898 / +0.091 ns | +0.767 / +0.087 ns |
+| flat setup slack, slow, every mode | at least 0.40 ns | +0.751 ns | +0.762 ns |
+| top placed utilization | at most 62% | 60.7% | 60.6% |
+| global route of the top (edges, tracks over) | no worse than 10 tracks | 53, 62 | 3, 3 |
+| a core reset that cuts a sampled snapshot request | the next field takes its own copy | (not tested) | passes; fails on release 1.3's RTL |
+| ring resets of stages 3 and 4 while pwr_off_req and pwr_off_ack are high | never released | released for up to 130.7 ns in 36 of 202 swept cases (crossing-2, on release 1.3's RTL) | never, in all 202 cases |
+
+Signed off: neither level gives SIGNOFF PASS, because of the partition's
+listed cell area goal, as in release 1.3. clean-12, `make -k -j2 signoff`
+from a fresh clone of commit 473a13c into an empty build folder, ended with
+exit status 0 after 1:13:36: the partition SIGNOFF OPEN on that goal alone
+(sof-stage-18, 28 checks passed), the top SIGNOFF OPEN on its levels check
+alone (sof-top-25, 29 checks passed, crossings 16 of 16), both with the
+kit's extra DRC rules, and every own check passed (own-18), the timing views
+bounding flat timing at every corner. Two earlier clean runs on this
+release's way failed and are superseded (clean-10 on the partition's timing
+views, clean-11 on the top's crossings and port skew; see
+`runs/reset_handshakes.rst`). CI from a fresh clone of 473a13c with an empty
+HOME closed with "29 passed, 0 failed, 0 failed as listed in
+signoff/pending" (ci-18). The release runs (`--release`) were not run on
+this release.
+
+Not signed off, or standing as a listed miss:
+
+- the partition's cell area, 825,640 um2 against 823,000, and the top's
+  levels check that follows from it, stand in `tb/pending` as in release
+  1.3; its placed utilization is 64.4% against 63.0%;
+- the top's mutant survivors include u_snapshot.load inverted, which loads
+  the copy on every cycle but the acknowledge's; the hold register does not
+  change while the builder reads the settings, since the next header waits
+  for the builder, so the field's settings are the same; and
+  u_power_seq.attach_request inverted, which the crossing bench catches and
+  sign-off's bench cannot see;
+- the snapshot mend's two terms (the ring node refuses to copy while the
+  core's reset is not yet seen released, and the snapshot unit waits for
+  that report) each close the case alone at 125 and 20 MHz, so neither bench
+  fails when one of them is taken out;
+- the partition's status handshake failed no case on release 1.3's RTL at
+  these clocks; it is mended for the cause, which the bench shows with the
+  ring synchronizer bypassed;
+- the top bench's twelve runs took 44.7 s together in Verilator on a loaded
+  machine, against the 40 s that the sign-off command asks for; its bench
+  check passed;
+- hold at the top stays met with less margin than in release 1.1: +0.087 ns
+  against +0.122 ns;
+- at a block of over 10,000 cells `--release` leaves out the kit's extra DRC
+  rules; clean-12 ran them at both levels with no marker;
+- the rtl check's equivalence rests on 20,000 random cycles for 860 of
+  24,940 compare points in the partition and 307 of 11,703 at the top, not a full
+  proof;
+- the builder's tap line stays without a gate of its own, for a cause not
+  found (`runs/power_area.rst`);
+- commit c5110ea's message says that joined falls four ring cycles after the
+  reset on the old RTL; it falls at the second ring_clk edge after the edge
+  between the two arrivals, as `runs/ring_crossing.rst` gives;
+- LANES = 2 is not offered, since the overlap of a field's last and first
+  passes is not built.
+
 ## Release 1.3
 
 Release 1.3 is commit b4c4c3f. It mends the clock-domain crossing by which a
@@ -81,15 +181,6 @@ Not signed off, or standing as a listed miss:
   leaves no violation. Three ideas in five runs did not bring it back to 10
   (best 35 tracks, by chance); the cause lies in the frozen floorplan
   (`runs/ring_crossing.rst`);
-- a review of the crossing found two weaknesses that release 1.2's RTL has
-  as well, listed and not mended here: after a ring reset alone during a
-  power-down's drain, or a core reset of a few ns just after the ring took an
-  attach, pwr_off_ack can rise while an attach still crosses, and the ring
-  then releases the ring resets of stages 3 and 4 for up to 133 ns with both
-  pwr_off_req and pwr_off_ack high (the stages never join, and their ring
-  outputs stay clamped); and a core reset of a few ns during a settings
-  snapshot can let the next field load a copy taken for the request that the
-  reset cut;
 - the top's mutant 105 (the attach request's register output inverted)
   survives sign-off's bench, since nothing of it reaches jd_top's ports; the
   crossing bench catches it (75 errors), but sign-off's mutants check does
@@ -196,49 +287,50 @@ Not signed off, or standing as a listed miss:
 ## Targets and results
 
 Run names refer to `runs/index.rst`, which gives each run's commit and record.
-Every figure below is from clean-9 on commit 6ce694b (sof-stage-15, sof-top-22
-and own-15) unless the row names another run. Slack is the sign-off
+Every figure below is from clean-12 on commit 473a13c (sof-stage-18, sof-top-25
+and own-18) unless the row names another run. Slack is the sign-off
 command's, at the slow corner for setup and the fast one for hold.
 
 | target | specification | measured | run | status |
 |---|---|---|---|---|
-| field interval, 16 codes, four stages | at most 8,680 cycles | 5,888 cycles | sof-top-22 (goal) | met |
-| outline | die at most 1,815,000 um2 (partition) and 9,960,000 um2 (top) | 1,812,912 and 9,953,087 um2, as frozen | sof-stage-15, sof-top-22 (goals) | met |
-| setup margin (release 1.1) | at least 0.40 ns at every mode and corner | partition +0.511 ns, top +0.898 ns | sof-stage-15, sof-top-22 (goals) | met |
-| partition cell area (release 1.2) | at most 823,000 um2 | 826,294 um2 (release 1.1: 859,253) | sof-stage-15 (goal) | missed by 0.4%, listed in `tb/pending` |
-| workload power (release 1.2) | partition at most 55.0 mW, top at most 260.0 mW | partition 45.00 mW, top 217.68 mW with the partitions (release 1.1: 61.45 and 289.04) | sof-stage-15, sof-top-22 (goals) | met |
-| testbench on the RTL and netlists | every run passes | bench 14 of 14 items (partition) and 16 of 16 (top); gate-level simulation 20 of 20 (partition) and 24 of 24 (top); the simulator's 12 runs with the RTL checkers | sof-stage-15, sof-top-22, own-15 | met |
-| a reset of one domain alone (interface, Resets) | a core reset alone never cuts the ring through powered stages | the ring crossing's unit bench: the ring stays joined through a core reset with the two requests' clears skewed by 0 to 8 ns across a ring_clk edge, in either order, and through power cycles with either path up to 8.0 ns late; 19 checks (fails on release 1.2's RTL) | crossing-1, own-15 | met; two weaknesses of both RTLs listed under release 1.3 |
-| mutants | 85% of 30, 70% of 20 in control | partition 27 of 30 (control 20 of 20), top 26 of 30 (control 17 of 20) | sof-stage-15, sof-top-22 | met, survivors listed |
-| coverage | 90% of lines and branches | partition 99.7% and 99.6%, top 99.1% and 99.1% | sof-stage-15, sof-top-22 | met |
-| clocks 8.0 / 50 / 40 ns, uncertainty 0.25 / 0.05 ns, port delays, slow and fast corners, every mode | slack not negative | partition +0.511 ns setup, +0.114 ns hold; top +0.898 ns setup, +0.091 ns hold, the partitions by their views | sof-stage-15, sof-top-22 | met |
-| flat timing across the hierarchy, on sign-off's extraction | slack not negative, and 0.40 ns of setup at slow | +0.751 ns setup at slow, +0.091 ns hold at fast, every mode (runs/worst_paths.rst gives each level's worst paths in release 1.2) | own-15 | met |
-| partition timing views | bound flat timing within 10 ps at every corner | 4,852 arcs at each corner, none beyond the bound at slow, typ or fast | own-15 | met |
-| slew, load and fanout limits | Liberty's and the SDC's | 28 of 28 items at each level | sof-stage-15, sof-top-22 | met |
-| cells | 24,000 a partition and 28,000 in the top, planned | 42,176 placed a partition and 49,524 in the top | sof-stage-15, sof-top-22 | planned size corrected |
-| die | rectangle at 1.3:1, long side south | 3,597.12 x 2,766.96 um, 1.300 | own-15 | met |
-| utilization | 63% in the partition, 62% in the top | placed, 64.5% in the partition (within the check's 67%) and 60.7% in the top | own-15 | partition missed, listed |
-| plain channels | at most 30 um | 29.76 um across, 26.46 um between rows | own-15 | met |
-| global route of the top | no overflow (design review DR8); release 1.2: no worse than 10 tracks | 62 tracks over on 53 edges, at most 3 on any edge (release 1.2: 3 on 3); the router leaves no violation | clean-9 (top-3) | missed, listed |
-| pins and layers | streams south, ring and power control west; partition to TopMetal1, top to TopMetal2 | held by the floorplan check, 22 and 25 items | own-15 | met |
-| feed taps | 6 VDD, 6 VSS, 4 VDD_SW on TopMetal2 | 6, 6 and 4, the switched ones over u_stage3 and u_stage4 | own-15 | met |
-| supplies hooked | every supply pin on its net, each net in one piece | grid check passes at both levels; every rail one piece from its taps | sof-stage-15, sof-top-22, own-15 | met |
-| static IR drop | within 2% per rail at 1.25 times full load (1.0% top, 0.6% partition at the workload) | partition 0.061%; top VSS 0.52%, VDD 0.32%, VDD_SW 0.23% (release 1.1: 0.71%, 0.41%, 0.32%) | sof-stage-15, sof-top-22 | met |
-| full scan and clock gating | every flop scanned, gates with test enable | every chain flushed at its stitched length at both levels; 64 gates over 91.3% of the partition's registers | own-15, sof-stage-15 | met |
-| four-state reset check | no control output unknown after reset | 10 control outputs known, RTL and final netlists | own-15 | met |
-| domain-off four-state simulation | no always-on output or ring read-back unknown, two-stage result equal to the model | 5 fields equal to the model, 2,675 ring beats read, none unknown, 9 outputs known in 36,068 cycles | own-15 | met |
-| equivalence | last netlist equal to the RTL | sign-off's equiv passes at both levels | sof-stage-15, sof-top-22 | met |
-| LVS: u_stage1, u_stage2 on VDD, u_stage3, u_stage4 on VDD_SW | as stated | top LVS passes (13 of 13 items) with those connections in its power-aware netlist, and the rail check finds them so in the top's GDS | sof-top-22, own-15 | met |
-| DRC by the kit's decks, no waiver | no marker | main and extra rules, no marker, at both levels | sof-stage-15, sof-top-22 | met |
-| sign-off in func4, func2 and shift at both levels | SIGNOFF PASS | SIGNOFF OPEN at both levels on the listed cell area goal alone (clean-9); `--release` fails on that row alone | clean-9, rel-stage-7, rel-top-6 | open on the partition's cell area |
+| field interval, 16 codes, four stages | at most 8,680 cycles | 5,888 cycles | sof-top-25 (goal) | met |
+| outline | die at most 1,815,000 um2 (partition) and 9,960,000 um2 (top) | 1,812,912 and 9,953,087 um2, as frozen | sof-stage-18, sof-top-25 (goals) | met |
+| setup margin (release 1.1) | at least 0.40 ns at every mode and corner | partition +0.543 ns, top +0.767 ns | sof-stage-18, sof-top-25 (goals) | met |
+| partition cell area (release 1.2) | at most 823,000 um2 | 825,640 um2 (release 1.1: 859,253) | sof-stage-18 (goal) | missed by 0.3%, listed in `tb/pending` |
+| workload power (release 1.2) | partition at most 55.0 mW, top at most 260.0 mW | partition 45.05 mW, top 217.57 mW with the partitions (release 1.1: 61.45 and 289.04) | sof-stage-18, sof-top-25 (goals) | met |
+| testbench on the RTL and netlists | every run passes | bench 14 of 14 items (partition) and 16 of 16 (top); gate-level simulation 20 of 20 (partition) and 24 of 24 (top); the simulator's 12 runs with the RTL checkers | sof-stage-18, sof-top-25, own-18 | met |
+| a reset of one domain alone (interface, Resets) | a core reset alone never cuts the ring through powered stages | the ring crossing's unit bench: the ring stays joined through a core reset with the two requests' clears skewed by 0 to 8 ns across a ring_clk edge, in either order, and through power cycles with either path up to 8.0 ns late; 19 checks (fails on release 1.2's RTL) | crossing-1, own-18 | met |
+| a request and acknowledge whose requesting side is reset alone (interface, Resets and Settings snapshot) | no acknowledge taken for a request that the other domain sampled before the reset | snapshot_reset: the next field takes its own copy after core resets that cut a sampled request; the crossing bench: 364, 316 and 276 swept resets of the snapshot, top status and partition status handshakes with no copy from a stale capture (fails on release 1.3's RTL) | crossing-2, sof-top-25, own-18 | met |
+| power-down after a reset of one domain (interface, Power control) | ring resets of stages 3 and 4 held from the rise of pwr_off_ack until pwr_off_req falls | 202 swept ring and core resets during a power-down's drain and a power-up, none released (36 released on release 1.3's RTL) | crossing-2, own-18 | met |
+| mutants | 85% of 30, 70% of 20 in control | partition 28 of 30 (control 20 of 20), top 26 of 30 (control 18 of 20) | sof-stage-18, sof-top-25 | met, survivors listed |
+| coverage | 90% of lines and branches | partition 99.7% and 99.6%, top 99.1% and 98.9% | sof-stage-18, sof-top-25 | met |
+| clocks 8.0 / 50 / 40 ns, uncertainty 0.25 / 0.05 ns, port delays, slow and fast corners, every mode | slack not negative | partition +0.543 ns setup, +0.099 ns hold; top +0.767 ns setup, +0.087 ns hold, the partitions by their views | sof-stage-18, sof-top-25 | met |
+| flat timing across the hierarchy, on sign-off's extraction | slack not negative, and 0.40 ns of setup at slow | +0.762 ns setup at slow, +0.087 ns hold at fast, every mode (runs/worst_paths.rst gives each level's worst paths in release 1.2) | own-18 | met |
+| partition timing views | bound flat timing within 10 ps at every corner | 4,852 arcs at each corner, none beyond the bound at slow, typ or fast | own-18 | met |
+| slew, load and fanout limits | Liberty's and the SDC's | 28 of 28 items at each level | sof-stage-18, sof-top-25 | met |
+| cells | 24,000 a partition and 28,000 in the top, planned | about 42,000 placed a partition and 49,500 in the top (release 1.3's count; not read again) | sof-stage-15, sof-top-22 | planned size corrected |
+| die | rectangle at 1.3:1, long side south | 3,597.12 x 2,766.96 um, 1.300 | own-18 | met |
+| utilization | 63% in the partition, 62% in the top | placed, 64.4% in the partition (within the check's 67%) and 60.6% in the top | own-18 | partition missed, listed |
+| plain channels | at most 30 um | 29.76 um across, 26.46 um between rows | own-18 | met |
+| global route of the top | no overflow (design review DR8); release 1.2: no worse than 10 tracks | 3 tracks over on 3 edges (release 1.3: 62 on 53); the router leaves no violation | clean-12 | met against release 1.2's 10 tracks |
+| pins and layers | streams south, ring and power control west; partition to TopMetal1, top to TopMetal2 | held by the floorplan check, 22 and 25 items | own-18 | met |
+| feed taps | 6 VDD, 6 VSS, 4 VDD_SW on TopMetal2 | 6, 6 and 4, the switched ones over u_stage3 and u_stage4 | own-18 | met |
+| supplies hooked | every supply pin on its net, each net in one piece | grid check passes at both levels; every rail one piece from its taps | sof-stage-18, sof-top-25, own-18 | met |
+| static IR drop | within 2% per rail at 1.25 times full load (1.0% top, 0.6% partition at the workload) | partition 0.11%; top VSS 0.53%, VDD 0.33%, VDD_SW 0.23% (release 1.1: 0.71%, 0.41%, 0.32%) | sof-stage-18, sof-top-25 | met |
+| full scan and clock gating | every flop scanned, gates with test enable | every chain flushed at its stitched length at both levels; 64 gates over 91.3% of the partition's registers | own-18, sof-stage-18 | met |
+| four-state reset check | no control output unknown after reset | 10 control outputs known, RTL and final netlists | own-18 | met |
+| domain-off four-state simulation | no always-on output or ring read-back unknown, two-stage result equal to the model | 5 fields equal to the model, 2,675 ring beats read, none unknown, 9 outputs known in 36,068 cycles | own-18 | met |
+| equivalence | last netlist equal to the RTL | sign-off's equiv passes at both levels | sof-stage-18, sof-top-25 | met |
+| LVS: u_stage1, u_stage2 on VDD, u_stage3, u_stage4 on VDD_SW | as stated | top LVS passes (13 of 13 items) with those connections in its power-aware netlist, and the rail check finds them so in the top's GDS | sof-top-25, own-18 | met |
+| DRC by the kit's decks, no waiver | no marker | main and extra rules, no marker, at both levels | sof-stage-18, sof-top-25 | met |
+| sign-off in func4, func2 and shift at both levels | SIGNOFF PASS | SIGNOFF OPEN at both levels on the listed cell area goal alone (clean-12); `--release` not run on release 1.4 | clean-12 | open on the partition's cell area |
 
 ## Sign-off
 
 Both levels are built by `make` from a clean checkout and judged by the
-sign-off command (`signoff run signoff/NAME.toml --record`). clean-9 and the
-release runs on commit b4c4c3f are the runs of record. The runs before them
-were made on earlier layouts or in the project's checkout, and their figures
-are superseded.
+sign-off command (`signoff run signoff/NAME.toml --record`). clean-12 is the
+run of record of release 1.4. The runs before it were made on earlier
+layouts or in the project's checkout, and their figures are superseded.
 
 | level | run | layout | verdict | open items |
 |---|---|---|---|---|
@@ -259,6 +351,9 @@ are superseded.
 | both | rel-stage-6, rel-top-5 | release 1.2, commit 3d5fb8f | partition SIGNOFF FAIL, 29 passed, failed: goals; top SIGNOFF FAIL, 30 passed, failed: levels; record within 2% at both | the partition's cell area goal, listed |
 | both | clean-9 (sof-stage-15, sof-top-22, own-15) | release 1.3, commit 6ce694b | partition SIGNOFF OPEN on the cell area goal alone (28 passed), top SIGNOFF OPEN on its levels check alone (29 passed), every other goal met, own checks pass; 1:15:36, exit 0 | the partition's cell area goal, listed |
 | both | rel-stage-7, rel-top-6 | release 1.3, commit b4c4c3f, clean-9's build | partition SIGNOFF FAIL, 29 passed, failed: goals; top SIGNOFF FAIL, 30 passed, failed: levels; record within 2% at both | the partition's cell area goal, listed |
+| both | clean-10 (sof-stage-16, sof-top-23, own-16) | commit f0f4f36 | both SIGNOFF OPEN on the listed rows alone (28 and 29 passed); the timing-view check failed, 8 arcs of the partition's ring_rst_n against clk 1.73 ns optimistic | superseded |
+| both | clean-11 (sof-stage-17, sof-top-24, own-17) | commit 577b6bc | partition SIGNOFF OPEN on the cell area goal alone (28 passed); top SIGNOFF FAIL, 27 passed, failed: crossings (a scan chain ending on a synchronizer's first stage, an entry matching no crossing) and clocks (port skew 0.597 ns on clk) | superseded |
+| both | clean-12 (sof-stage-18, sof-top-25, own-18) | release 1.4, commit 473a13c | partition SIGNOFF OPEN on the cell area goal alone (28 passed), top SIGNOFF OPEN on its levels check alone (29 passed), every other goal met, own checks pass; 1:13:36, exit 0; release runs not run | the partition's cell area goal, listed |
 
 Earlier runs, from the first layouts to release 1.0, are listed in
 `runs/index.rst` and recorded in `runs/signoff_runs.rst`.
@@ -410,8 +505,9 @@ Not signed off, or standing as a listed miss:
 
 The RTL was frozen at commit e2c4b37. Each RTL change since then answers a
 report, a review or a failing test: release 1.2's clock gates, rings and SRAM
-captures for power (commits 1636901 and 5d3a0f4), and release 1.3's ring
-crossing (commit c5110ea). CI checks coverage.
+captures for power (commits 1636901 and 5d3a0f4), release 1.3's ring
+crossing (commit c5110ea), and release 1.4's handshakes under a reset of one
+side (commits 6432ed5, 1a372ba and 473a13c). CI checks coverage.
 
 ## Layout of the repository
 
