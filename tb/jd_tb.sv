@@ -1706,11 +1706,55 @@ module jd_tb;
     wait_power_down(20000);
     if (acknowledge_rise_time < saturation_end) fail("pwr_off_ack rose before the ring left a gap");
     joined_from = -1.0;
+
+    // the request read at the sixth clk edge after a core reset, with no gap on the ring
+    ring_saturate = 1'b1;
+    request_after_reset(5, 1'b1);
+    request_after_reset(6, 1'b0);
+    ring_saturate = 1'b0;
+    wait_power_down(20000);
     power_up();
     wait_power_up(60000);
     add_fields(1, 16);
     wait_all_outputs(40000);
     check_status();
+  endtask
+
+  // From pwr_off_ack high, a power-up starts and stalls, because the ring leaves no gap for the join. A core reset
+  // follows, and pwr_off_req rises at the falling clk edge after the given rising edge that follows the rise of
+  // rst_n, so the sequencer registers it at the next rising edge whatever the simulator's event order. Registered
+  // at the sixth edge it is read, and pwr_off_ack rises with no gap, since stages 3 and 4 are not in the ring.
+  // Registered at the seventh it is not, and the power-up that the reset started has to end first, which needs a
+  // gap.
+  task automatic request_after_reset(input int edges, input bit read);
+    realtime registered;
+    realtime limit_ns;
+    power_up();
+    repeat (100) @(posedge ring_clk);
+    if (pwr_off_ack !== 1'b1) fail("pwr_off_ack fell while the ring had no gap for the join");
+    core_reset(20);
+    repeat (edges) @(posedge clk);
+    @(negedge clk);
+    pwr_off_req = 1'b1;
+    $display("[%0.0f ns] pwr_off_req raised between clk edges %0d and %0d after rst_n rose", $realtime, edges, edges + 1);
+    @(posedge clk);
+    registered = $realtime;
+    if (read) begin
+      // the power-down figures from the registering edge, one more cycle of each clock for an edge close by
+      limit_ns = 9 * clk_period + 5 * 2 * RING_HALF_NS;
+      while (pwr_off_ack !== 1'b1) begin
+        @(posedge clk);
+        if ($realtime - registered > limit_ns)
+          fail($sformatf("pwr_off_ack did not rise within %0.0f ns of the sixth clk edge after rst_n rose", limit_ns));
+      end
+      $display("[%0.0f ns] pwr_off_ack high %0.0f ns after the registering edge", $realtime, $realtime - registered);
+    end else begin
+      repeat (100) begin
+        @(posedge ring_clk);
+        if (pwr_off_ack !== 1'b0) fail("pwr_off_ack rose before the power-up that the core reset started had ended");
+      end
+      $display("[%0.0f ns] pwr_off_ack still low with the power-up waiting for a gap", $realtime);
+    end
   endtask
 
   // A core reset of five cycles falls inside the settings snapshot of a header. A weight is written after it,
