@@ -287,7 +287,9 @@ testbench's controller asserts it. A core reset lowers pwr_off_ack, and the
 block leaves it with stages 3 and 4 isolated and held in reset. With
 pwr_off_req high it then bypasses them again and raises pwr_off_ack. With
 pwr_off_req low it runs the power-up, in which the ring stays joined if it
-was.
+was. The block makes this choice once, a few clk cycles after rst_n rises (the
+edge is given in :doc:`interface`), so a request raised after that waits until the power-up
+has ended, which needs a gap on the ring if the stages are out of it.
 
 The power intent is ``upf/jd_top.upf``. It describes PD_AON (the top,
 u_stage1 and u_stage2 on VDD) and PD_SW (u_stage3 and u_stage4 on VDD_SW), the

@@ -249,7 +249,8 @@ A gap is a cycle in which stage 2's ring output is not valid, is at a frame
 boundary and was not valid in the four cycles before. The ring domain switches
 only at a gap, so no frame is cut or doubled and every frame passes either all
 four stages or only the first two. If the ring never idles for five cycles, the
-switch waits.
+switch waits. While stages 3 and 4 are not in the ring, a detach request
+moves nothing, and the bypass is reported without a gap.
 
 Resets
 ------
@@ -261,9 +262,12 @@ leaves reset with stages 3 and 4 isolated and held in their core reset, with
 pwr_off_ack low, and with both ring requests low, which the ring domain reads
 as leaving the bypass as it is. The ring domain acts on each request alone,
 each through its own synchronizer, so the order in which their clears arrive
-does not matter. Then, if pwr_off_req is high, the sequencer asks for the
-bypass and raises pwr_off_ack once the bypass is reported. If pwr_off_req is
-low, it runs the power-up sequence, in which the ring stays joined if it was.
+does not matter. The sequencer then takes pwr_off_req as registered at the
+sixth rising edge of clk after rst_n rises, or the seventh for a release close
+to an edge. If it is high, the sequencer asks for the bypass and raises
+pwr_off_ack once the bypass is reported. If it is low, it runs the power-up
+sequence, in which the ring stays joined if it was, and a request that is
+registered later waits until that power-up has ended.
 A core reset alone therefore never cuts the ring through powered stages, and
 never lets the controller cut the rail while the ring runs through stages 3
 and 4. After a core reset, the sample and estimate sources must both resume at
