@@ -175,6 +175,12 @@ clean-12     473a13c  both     make signoff, OPEN -            -       -      - 
 sof-stage-18 473a13c  jd_stage sign-off, OPEN     +0.543 s/o   0       +0.099 12 tracks    0            825,640 um2, 45.05 mW      reset_handshakes.rst
 sof-top-25   473a13c  jd_top   sign-off, OPEN     +0.767 s/o   0       +0.087 3 tracks     0            969,910 um2, 217.57 mW     reset_handshakes.rst
 own-18       473a13c  both     own checks         +0.762 flat  0       +0.087 -            -            clean-12, views bounded    reset_handshakes.rst
+request-1    a33bc9e  jd_top   RTL bench          -            -       -      -            -            3 settle mutants fail      power_request.rst
+ci-19        8cc31bb  both     CI from a clone    -            -       -      -            -            -                          (29 passed, 0 failed)
+clean-13     8cc31bb  both     make signoff, OPEN -            -       -      -            -            release 1.5, clean clone   power_request.rst
+sof-stage-19 8cc31bb  jd_stage sign-off, OPEN     +0.543 s/o   0       +0.099 12 tracks    0            825,640 um2, 45.05 mW      power_request.rst
+sof-top-26   8cc31bb  jd_top   sign-off, OPEN     +0.767 s/o   0       +0.087 3 tracks     0            969,910 um2, 217.57 mW     power_request.rst
+own-19       8cc31bb  both     own checks         +0.762 flat  0       +0.087 -            -            clean-13, views bounded    power_request.rst
 ============ ======== ======== ================== ============ ======= ====== ============ ============ ========================== =======================
 
 RTL freeze: the RTL was frozen at commit e2c4b37. The RTL changes since
