@@ -181,6 +181,8 @@ clean-13     8cc31bb  both     make signoff, OPEN -            -       -      - 
 sof-stage-19 8cc31bb  jd_stage sign-off, OPEN     +0.543 s/o   0       +0.099 12 tracks    0            825,640 um2, 45.05 mW      power_request.rst
 sof-top-26   8cc31bb  jd_top   sign-off, OPEN     +0.767 s/o   0       +0.087 3 tracks     0            969,910 um2, 217.57 mW     power_request.rst
 own-19       8cc31bb  both     own checks         +0.762 flat  0       +0.087 -            -            clean-13, views bounded    power_request.rst
+rel-stage-8  8cc31bb  jd_stage release, FAIL      +0.543 s/o   0       +0.099 -            0            listed goal alone          release.rst
+rel-top-7    8cc31bb  jd_top   release, FAIL      +0.767 s/o   0       +0.087 -            0            listed rows alone          release.rst
 ============ ======== ======== ================== ============ ======= ====== ============ ============ ========================== =======================
 
 RTL freeze: the RTL was frozen at commit e2c4b37. The RTL changes since

@@ -1,6 +1,27 @@
 Releases
 ========
 
+Release 1.5
+-----------
+
+Release 1.5 is commit 8cc31bb, with the design files of release 1.4 and the
+top bench's new rounds in ``core_reset`` (``runs/power_request.rst``). The
+release runs are ``signoff run signoff/NAME.toml --release -j 6`` in
+clean-13's clone at that commit, built by ``make`` (exit 0 after 49 s, views
+and hand-off set only). rel-stage-8 ran first and rel-top-7 after it::
+
+    rel-stage-8   FAIL  goals        3 of 4 items passed, 0 s
+                  PASS  record       16 of 16 items passed, 0 s
+                  SIGNOFF FAIL jd_stage (not signed off): 29 passed; failed: goals; not applicable: frozen, rebuilt, levels, faults
+    rel-top-7     FAIL  levels       0 of 1 items passed, 0 s
+                  PASS  record       16 of 16 items passed, 0 s
+                  SIGNOFF FAIL jd_top (not signed off): 30 passed; failed: levels; not applicable: frozen, rebuilt, faults
+
+Both fail on the rows of ``tb/pending`` alone, and their record checks find
+every figure within 2% of the committed ones. rel-top-7 took 1:48, most of
+it in the rtl check. Both left the kit's extra DRC rules out, which clean-13
+ran. No release run was made on release 1.4.
+
 Release 1.3
 -----------
 

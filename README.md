@@ -10,6 +10,82 @@ the chip's power controller cuts when a slot carries eight codes or fewer.
 
 ![jd_top routed](runs/jd_top.png)
 
+## Release 1.5
+
+Release 1.5 is commit 8cc31bb. It adds a test that fixes when the power
+sequencer reads pwr_off_req after a core reset, and states that edge in the
+interface. The RTL, the constraints and the layout scripts are those of
+release 1.4, and the layout and every sign-off figure came out the same.
+Release 1.4 stays buildable from commit d422fa7.
+
+What changed from release 1.4, and why (`runs/power_request.rst` gives the
+case, the test and the runs):
+
+- The sequencer's settle count could run backwards, so that the sequencer
+  read the request ten cycles later, and every run of the top's bench still
+  passed. The interface now says that the sequencer takes pwr_off_req as
+  registered at the sixth rising edge of clk after rst_n rises, that a later
+  request waits for the power-up that the reset started, and that a detach
+  request is reported without a gap while stages 3 and 4 are out of the
+  ring.
+- The top's `core_reset` run stalls a power-up on a ring with no gap, resets
+  the core and raises pwr_off_req just before and just after that edge.
+  Before it, pwr_off_ack must rise within the power-down's figures; after
+  it, pwr_off_ack must stay low until the ring leaves a gap. The settle
+  count run backwards, or ending one cycle early or late, fails the run in
+  both simulators.
+
+Signed off: neither level gives SIGNOFF PASS, because of the partition's
+listed cell area goal, as in release 1.4. clean-13, `make -k -j2 signoff`
+from a fresh clone of commit 8cc31bb into an empty build folder, ended with
+exit status 0 after 2:34:27: the partition SIGNOFF OPEN on that goal alone
+(sof-stage-19, 28 checks passed), the top SIGNOFF OPEN on its levels check
+alone (sof-top-26, 29 checks passed), both with the kit's extra DRC rules,
+and every own check passed (own-19). The release runs (`--release`) in
+clean-13's clone, built by `make`, failed on the rows of `tb/pending` alone:
+rel-stage-8 on the cell area goal (29 passed) and rel-top-7 on levels (30
+passed), each with its record check 16 of 16. CI from a fresh clone of
+8cc31bb with an empty HOME closed with "29 passed, 0 failed, 0 failed as
+listed in signoff/pending" (ci-19).
+
+Not signed off, or standing as a listed miss:
+
+- the partition's cell area, 825,640 um2 against 823,000, and the top's
+  levels check that follows from it, stand in `tb/pending` as in release
+  1.4; its placed utilization is 64.4% against 63.0%;
+- the top's mutant survivors include u_snapshot.load inverted, which loads
+  the copy on every cycle but the acknowledge's; the hold register does not
+  change while the builder reads the settings, since the next header waits
+  for the builder, so the field's settings are the same; and
+  u_power_seq.attach_request inverted, which the crossing bench catches and
+  sign-off's bench cannot see;
+- the snapshot mend's two terms (the ring node refuses to copy while the
+  core's reset is not yet seen released, and the snapshot unit waits for
+  that report) each close the case alone at 125 and 20 MHz, so neither bench
+  fails when one of them is taken out;
+- the partition's status handshake failed no case on release 1.3's RTL at
+  these clocks; it is mended for the cause, which the bench shows with the
+  ring synchronizer bypassed;
+- the top bench's twelve runs take longer together than the 40 s that the
+  sign-off command asks for: 76 s in clean-13, and 87 and 91 s in two runs
+  of its bench alone on an idle machine, where release 1.4's bench took
+  94 s; its bench check passes;
+- hold at the top stays met with less margin than in release 1.1: +0.087 ns
+  against +0.122 ns;
+- at a block of over 10,000 cells `--release` leaves out the kit's extra DRC
+  rules; clean-13 ran them at both levels with no marker;
+- the rtl check's equivalence rests on 20,000 random cycles for 860 of
+  24,940 compare points in the partition and 307 of 11,703 at the top, not a full
+  proof;
+- the builder's tap line stays without a gate of its own, for a cause not
+  found (`runs/power_area.rst`);
+- commit c5110ea's message says that joined falls four ring cycles after the
+  reset on the old RTL; it falls at the second ring_clk edge after the edge
+  between the two arrivals, as `runs/ring_crossing.rst` gives;
+- LANES = 2 is not offered, since the overlap of a field's last and first
+  passes is not built.
+
+
 ## Release 1.4
 
 Release 1.4 is commit d422fa7. It mends two crossings that could take an
@@ -287,49 +363,50 @@ Not signed off, or standing as a listed miss:
 ## Targets and results
 
 Run names refer to `runs/index.rst`, which gives each run's commit and record.
-Every figure below is from clean-12 on commit 473a13c (sof-stage-18, sof-top-25
-and own-18) unless the row names another run. Slack is the sign-off
+Every figure below is from clean-13 on commit 8cc31bb (sof-stage-19, sof-top-26
+and own-19) unless the row names another run. Slack is the sign-off
 command's, at the slow corner for setup and the fast one for hold.
 
 | target | specification | measured | run | status |
 |---|---|---|---|---|
-| field interval, 16 codes, four stages | at most 8,680 cycles | 5,888 cycles | sof-top-25 (goal) | met |
-| outline | die at most 1,815,000 um2 (partition) and 9,960,000 um2 (top) | 1,812,912 and 9,953,087 um2, as frozen | sof-stage-18, sof-top-25 (goals) | met |
-| setup margin (release 1.1) | at least 0.40 ns at every mode and corner | partition +0.543 ns, top +0.767 ns | sof-stage-18, sof-top-25 (goals) | met |
-| partition cell area (release 1.2) | at most 823,000 um2 | 825,640 um2 (release 1.1: 859,253) | sof-stage-18 (goal) | missed by 0.3%, listed in `tb/pending` |
-| workload power (release 1.2) | partition at most 55.0 mW, top at most 260.0 mW | partition 45.05 mW, top 217.57 mW with the partitions (release 1.1: 61.45 and 289.04) | sof-stage-18, sof-top-25 (goals) | met |
-| testbench on the RTL and netlists | every run passes | bench 14 of 14 items (partition) and 16 of 16 (top); gate-level simulation 20 of 20 (partition) and 24 of 24 (top); the simulator's 12 runs with the RTL checkers | sof-stage-18, sof-top-25, own-18 | met |
-| a reset of one domain alone (interface, Resets) | a core reset alone never cuts the ring through powered stages | the ring crossing's unit bench: the ring stays joined through a core reset with the two requests' clears skewed by 0 to 8 ns across a ring_clk edge, in either order, and through power cycles with either path up to 8.0 ns late; 19 checks (fails on release 1.2's RTL) | crossing-1, own-18 | met |
-| a request and acknowledge whose requesting side is reset alone (interface, Resets and Settings snapshot) | no acknowledge taken for a request that the other domain sampled before the reset | snapshot_reset: the next field takes its own copy after core resets that cut a sampled request; the crossing bench: 364, 316 and 276 swept resets of the snapshot, top status and partition status handshakes with no copy from a stale capture (fails on release 1.3's RTL) | crossing-2, sof-top-25, own-18 | met |
-| power-down after a reset of one domain (interface, Power control) | ring resets of stages 3 and 4 held from the rise of pwr_off_ack until pwr_off_req falls | 202 swept ring and core resets during a power-down's drain and a power-up, none released (36 released on release 1.3's RTL) | crossing-2, own-18 | met |
-| mutants | 85% of 30, 70% of 20 in control | partition 28 of 30 (control 20 of 20), top 26 of 30 (control 18 of 20) | sof-stage-18, sof-top-25 | met, survivors listed |
-| coverage | 90% of lines and branches | partition 99.7% and 99.6%, top 99.1% and 98.9% | sof-stage-18, sof-top-25 | met |
-| clocks 8.0 / 50 / 40 ns, uncertainty 0.25 / 0.05 ns, port delays, slow and fast corners, every mode | slack not negative | partition +0.543 ns setup, +0.099 ns hold; top +0.767 ns setup, +0.087 ns hold, the partitions by their views | sof-stage-18, sof-top-25 | met |
-| flat timing across the hierarchy, on sign-off's extraction | slack not negative, and 0.40 ns of setup at slow | +0.762 ns setup at slow, +0.087 ns hold at fast, every mode (runs/worst_paths.rst gives each level's worst paths in release 1.2) | own-18 | met |
-| partition timing views | bound flat timing within 10 ps at every corner | 4,852 arcs at each corner, none beyond the bound at slow, typ or fast | own-18 | met |
-| slew, load and fanout limits | Liberty's and the SDC's | 28 of 28 items at each level | sof-stage-18, sof-top-25 | met |
+| field interval, 16 codes, four stages | at most 8,680 cycles | 5,888 cycles | sof-top-26 (goal) | met |
+| outline | die at most 1,815,000 um2 (partition) and 9,960,000 um2 (top) | 1,812,912 and 9,953,087 um2, as frozen | sof-stage-19, sof-top-26 (goals) | met |
+| setup margin (release 1.1) | at least 0.40 ns at every mode and corner | partition +0.543 ns, top +0.767 ns | sof-stage-19, sof-top-26 (goals) | met |
+| partition cell area (release 1.2) | at most 823,000 um2 | 825,640 um2 (release 1.1: 859,253) | sof-stage-19 (goal) | missed by 0.3%, listed in `tb/pending` |
+| workload power (release 1.2) | partition at most 55.0 mW, top at most 260.0 mW | partition 45.05 mW, top 217.57 mW with the partitions (release 1.1: 61.45 and 289.04) | sof-stage-19, sof-top-26 (goals) | met |
+| testbench on the RTL and netlists | every run passes | bench 14 of 14 items (partition) and 16 of 16 (top); gate-level simulation 20 of 20 (partition) and 24 of 24 (top); the simulator's 12 runs with the RTL checkers | sof-stage-19, sof-top-26, own-19 | met |
+| a reset of one domain alone (interface, Resets) | a core reset alone never cuts the ring through powered stages | the ring crossing's unit bench: the ring stays joined through a core reset with the two requests' clears skewed by 0 to 8 ns across a ring_clk edge, in either order, and through power cycles with either path up to 8.0 ns late; 19 checks (fails on release 1.2's RTL) | crossing-1, own-19 | met |
+| a request and acknowledge whose requesting side is reset alone (interface, Resets and Settings snapshot) | no acknowledge taken for a request that the other domain sampled before the reset | snapshot_reset: the next field takes its own copy after core resets that cut a sampled request; the crossing bench: 364, 316 and 276 swept resets of the snapshot, top status and partition status handshakes with no copy from a stale capture (fails on release 1.3's RTL) | crossing-2, sof-top-26, own-19 | met |
+| the power request after a core reset (interface, Resets) | taken as registered at the sixth clk edge after rst_n rises; a later request waits for the power-up | core_reset: with the ring saturated, a request registered at that edge gives pwr_off_ack within the power-down's figures, and one registered an edge later leaves it low for 100 ring_clk cycles; three changes of the settle count each fail the run | request-1, sof-top-26, own-19 | met |
+| power-down after a reset of one domain (interface, Power control) | ring resets of stages 3 and 4 held from the rise of pwr_off_ack until pwr_off_req falls | 202 swept ring and core resets during a power-down's drain and a power-up, none released (36 released on release 1.3's RTL) | crossing-2, own-19 | met |
+| mutants | 85% of 30, 70% of 20 in control | partition 28 of 30 (control 20 of 20), top 26 of 30 (control 18 of 20) | sof-stage-19, sof-top-26 | met, survivors listed |
+| coverage | 90% of lines and branches | partition 99.7% and 99.6%, top 99.3% and 99.1% | sof-stage-19, sof-top-26 | met |
+| clocks 8.0 / 50 / 40 ns, uncertainty 0.25 / 0.05 ns, port delays, slow and fast corners, every mode | slack not negative | partition +0.543 ns setup, +0.099 ns hold; top +0.767 ns setup, +0.087 ns hold, the partitions by their views | sof-stage-19, sof-top-26 | met |
+| flat timing across the hierarchy, on sign-off's extraction | slack not negative, and 0.40 ns of setup at slow | +0.762 ns setup at slow, +0.087 ns hold at fast, every mode (runs/worst_paths.rst gives each level's worst paths in release 1.2) | own-19 | met |
+| partition timing views | bound flat timing within 10 ps at every corner | 4,852 arcs at each corner, none beyond the bound at slow, typ or fast | own-19 | met |
+| slew, load and fanout limits | Liberty's and the SDC's | 28 of 28 items at each level | sof-stage-19, sof-top-26 | met |
 | cells | 24,000 a partition and 28,000 in the top, planned | about 42,000 placed a partition and 49,500 in the top (release 1.3's count; not read again) | sof-stage-15, sof-top-22 | planned size corrected |
-| die | rectangle at 1.3:1, long side south | 3,597.12 x 2,766.96 um, 1.300 | own-18 | met |
-| utilization | 63% in the partition, 62% in the top | placed, 64.4% in the partition (within the check's 67%) and 60.6% in the top | own-18 | partition missed, listed |
-| plain channels | at most 30 um | 29.76 um across, 26.46 um between rows | own-18 | met |
-| global route of the top | no overflow (design review DR8); release 1.2: no worse than 10 tracks | 3 tracks over on 3 edges (release 1.3: 62 on 53); the router leaves no violation | clean-12 | met against release 1.2's 10 tracks |
-| pins and layers | streams south, ring and power control west; partition to TopMetal1, top to TopMetal2 | held by the floorplan check, 22 and 25 items | own-18 | met |
-| feed taps | 6 VDD, 6 VSS, 4 VDD_SW on TopMetal2 | 6, 6 and 4, the switched ones over u_stage3 and u_stage4 | own-18 | met |
-| supplies hooked | every supply pin on its net, each net in one piece | grid check passes at both levels; every rail one piece from its taps | sof-stage-18, sof-top-25, own-18 | met |
-| static IR drop | within 2% per rail at 1.25 times full load (1.0% top, 0.6% partition at the workload) | partition 0.11%; top VSS 0.53%, VDD 0.33%, VDD_SW 0.23% (release 1.1: 0.71%, 0.41%, 0.32%) | sof-stage-18, sof-top-25 | met |
-| full scan and clock gating | every flop scanned, gates with test enable | every chain flushed at its stitched length at both levels; 64 gates over 91.3% of the partition's registers | own-18, sof-stage-18 | met |
-| four-state reset check | no control output unknown after reset | 10 control outputs known, RTL and final netlists | own-18 | met |
-| domain-off four-state simulation | no always-on output or ring read-back unknown, two-stage result equal to the model | 5 fields equal to the model, 2,675 ring beats read, none unknown, 9 outputs known in 36,068 cycles | own-18 | met |
-| equivalence | last netlist equal to the RTL | sign-off's equiv passes at both levels | sof-stage-18, sof-top-25 | met |
-| LVS: u_stage1, u_stage2 on VDD, u_stage3, u_stage4 on VDD_SW | as stated | top LVS passes (13 of 13 items) with those connections in its power-aware netlist, and the rail check finds them so in the top's GDS | sof-top-25, own-18 | met |
-| DRC by the kit's decks, no waiver | no marker | main and extra rules, no marker, at both levels | sof-stage-18, sof-top-25 | met |
-| sign-off in func4, func2 and shift at both levels | SIGNOFF PASS | SIGNOFF OPEN at both levels on the listed cell area goal alone (clean-12); `--release` not run on release 1.4 | clean-12 | open on the partition's cell area |
+| die | rectangle at 1.3:1, long side south | 3,597.12 x 2,766.96 um, 1.300 | own-19 | met |
+| utilization | 63% in the partition, 62% in the top | placed, 64.4% in the partition (within the check's 67%) and 60.6% in the top | own-19 | partition missed, listed |
+| plain channels | at most 30 um | 29.76 um across, 26.46 um between rows | own-19 | met |
+| global route of the top | no overflow (design review DR8); release 1.2: no worse than 10 tracks | 3 tracks over on 3 edges (release 1.3: 62 on 53); the router leaves no violation | clean-13 | met against release 1.2's 10 tracks |
+| pins and layers | streams south, ring and power control west; partition to TopMetal1, top to TopMetal2 | held by the floorplan check, 22 and 25 items | own-19 | met |
+| feed taps | 6 VDD, 6 VSS, 4 VDD_SW on TopMetal2 | 6, 6 and 4, the switched ones over u_stage3 and u_stage4 | own-19 | met |
+| supplies hooked | every supply pin on its net, each net in one piece | grid check passes at both levels; every rail one piece from its taps | sof-stage-19, sof-top-26, own-19 | met |
+| static IR drop | within 2% per rail at 1.25 times full load (1.0% top, 0.6% partition at the workload) | partition 0.11%; top VSS 0.53%, VDD 0.33%, VDD_SW 0.23% (release 1.1: 0.71%, 0.41%, 0.32%) | sof-stage-19, sof-top-26 | met |
+| full scan and clock gating | every flop scanned, gates with test enable | every chain flushed at its stitched length at both levels; 64 gates over 91.3% of the partition's registers | own-19, sof-stage-19 | met |
+| four-state reset check | no control output unknown after reset | 10 control outputs known, RTL and final netlists | own-19 | met |
+| domain-off four-state simulation | no always-on output or ring read-back unknown, two-stage result equal to the model | 5 fields equal to the model, 2,675 ring beats read, none unknown, 9 outputs known in 36,068 cycles | own-19 | met |
+| equivalence | last netlist equal to the RTL | sign-off's equiv passes at both levels | sof-stage-19, sof-top-26 | met |
+| LVS: u_stage1, u_stage2 on VDD, u_stage3, u_stage4 on VDD_SW | as stated | top LVS passes (13 of 13 items) with those connections in its power-aware netlist, and the rail check finds them so in the top's GDS | sof-top-26, own-19 | met |
+| DRC by the kit's decks, no waiver | no marker | main and extra rules, no marker, at both levels | sof-stage-19, sof-top-26 | met |
+| sign-off in func4, func2 and shift at both levels | SIGNOFF PASS | SIGNOFF OPEN at both levels on the listed cell area goal alone (clean-13); `--release` fails on the same rows alone (rel-stage-8, rel-top-7) | clean-13 | open on the partition's cell area |
 
 ## Sign-off
 
 Both levels are built by `make` from a clean checkout and judged by the
-sign-off command (`signoff run signoff/NAME.toml --record`). clean-12 is the
-run of record of release 1.4. The runs before it were made on earlier
+sign-off command (`signoff run signoff/NAME.toml --record`). clean-13 is the
+run of record of release 1.5. The runs before it were made on earlier
 layouts or in the project's checkout, and their figures are superseded.
 
 | level | run | layout | verdict | open items |
@@ -354,6 +431,8 @@ layouts or in the project's checkout, and their figures are superseded.
 | both | clean-10 (sof-stage-16, sof-top-23, own-16) | commit f0f4f36 | both SIGNOFF OPEN on the listed rows alone (28 and 29 passed); the timing-view check failed, 8 arcs of the partition's ring_rst_n against clk 1.73 ns optimistic | superseded |
 | both | clean-11 (sof-stage-17, sof-top-24, own-17) | commit 577b6bc | partition SIGNOFF OPEN on the cell area goal alone (28 passed); top SIGNOFF FAIL, 27 passed, failed: crossings (a scan chain ending on a synchronizer's first stage, an entry matching no crossing) and clocks (port skew 0.597 ns on clk) | superseded |
 | both | clean-12 (sof-stage-18, sof-top-25, own-18) | release 1.4, commit 473a13c | partition SIGNOFF OPEN on the cell area goal alone (28 passed), top SIGNOFF OPEN on its levels check alone (29 passed), every other goal met, own checks pass; 1:13:36, exit 0; release runs not run | the partition's cell area goal, listed |
+| both | clean-13 (sof-stage-19, sof-top-26, own-19) | release 1.5, commit 8cc31bb | partition SIGNOFF OPEN on the cell area goal alone (28 passed), top SIGNOFF OPEN on its levels check alone (29 passed), every other goal met, own checks pass; 2:34:27, exit 0 | the partition's cell area goal, listed |
+| both | rel-stage-8, rel-top-7 | release 1.5, commit 8cc31bb, clean-13's build | partition SIGNOFF FAIL, 29 passed, failed: goals; top SIGNOFF FAIL, 30 passed, failed: levels; record 16 of 16 at both | the partition's cell area goal, listed |
 
 Earlier runs, from the first layouts to release 1.0, are listed in
 `runs/index.rst` and recorded in `runs/signoff_runs.rst`.
